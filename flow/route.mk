@@ -6,15 +6,29 @@ cts: $(foreach part,$(PARTITIONS),build/$(part)/4_cts.odb)
 route: $(foreach part,$(PARTITIONS),build/$(part)/5_route.odb)
 final: $(foreach part,$(PARTITIONS),build/$(part)/6_final.gds)
 
+ROUTE_FILES = flow/scripts/route.tcl $(call FLOW_COMMON,$(1)) $(call SDC_FILES,$(1))
+
 build/%/4_cts.odb: build/%/3_place.odb flow/scripts/cts.tcl $$(call FLOW_COMMON,$$*) $$(call SDC_FILES,$$*)
 	$(STAGE) --name $*-cts --inputs $^ --outputs $@ --log build/$*/logs/4_cts.log -- \
 	  env LEVEL=$* $(OPENROAD) flow/scripts/cts.tcl
 
-build/%/5_route.odb: build/%/4_cts.odb flow/scripts/route.tcl $$(call FLOW_COMMON,$$*) $$(call SDC_FILES,$$*)
-	$(STAGE) --name $*-route --inputs $^ --outputs $@ --log build/$*/logs/5_route.log -- \
-	  env LEVEL=$* $(OPENROAD) flow/scripts/route.tcl
+# global routing and repair, kept apart so that detailed routing can start from it again
+build/%/5_1_global.odb: build/%/4_cts.odb $$(call ROUTE_FILES,$$*)
+	$(STAGE) --name $*-global_route --inputs $^ --outputs $@ --log build/$*/logs/5_1_global.log -- \
+	  env LEVEL=$* ROUTE_STEP=global $(OPENROAD) flow/scripts/route.tcl
+
+# ROUTE_ITERATIONS ends the detailed router early, for a database to read the markers in.
+ROUTE_ITERATIONS ?=
+build/%/5_route.odb: build/%/5_1_global.odb $$(call ROUTE_FILES,$$*)
+	$(STAGE) --name $*-detail_route --inputs $^ --outputs $@ --log build/$*/logs/5_route.log -- \
+	  env LEVEL=$* ROUTE_STEP=detail ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) $(OPENROAD) flow/scripts/route.tcl
+
+# timing repair on the routed wires
+build/%/6_1_eco.odb: build/%/5_route.odb flow/scripts/eco.tcl $$(call FLOW_COMMON,$$*) $$(call SDC_FILES,$$*)
+	$(STAGE) --name $*-eco --inputs $^ --outputs $@ --log build/$*/logs/6_1_eco.log -- \
+	  env LEVEL=$* $(OPENROAD) flow/scripts/eco.tcl
 
 # A pattern rule with several targets makes all of them in one run.
-build/%/6_final.odb build/%/6_final.def build/%/6_final.v build/%/6_final.gds: build/%/5_route.odb flow/scripts/final.tcl flow/scripts/layout_picture.py $$(call FLOW_COMMON,$$*) $$(call SDC_FILES,$$*)
-	$(STAGE) --name $*-final --inputs $^ --outputs build/$*/6_final.odb build/$*/6_final.def build/$*/6_final.v build/$*/6_final.gds --log build/$*/logs/6_final.log -- \
+build/%/6_final.odb build/%/6_final.def build/%/6_final.v build/%/6_final.gds build/%/6_final.spef: build/%/6_1_eco.odb flow/scripts/final.tcl flow/scripts/layout_picture.py $$(call FLOW_COMMON,$$*) $$(call SDC_FILES,$$*)
+	$(STAGE) --name $*-final --inputs $^ --outputs build/$*/6_final.odb build/$*/6_final.def build/$*/6_final.v build/$*/6_final.gds build/$*/6_final.spef --log build/$*/logs/6_final.log -- \
 	  env LEVEL=$* $(OPENROAD) flow/scripts/final.tcl

@@ -374,10 +374,14 @@ if {[sta::worst_slack -max -scene ss] < 0} {
 # Repair hold at both corners. The margin covers the step from estimated to extracted
 # parasitics, and the macros' own 50 ps of hold comes from their views. A scan link
 # from QN to SI has about 2 ps of hold slack at ff before any skew, so a large share of
-# the links take a buffer, and the repair's buffer limit is raised to allow for them.
+# the links take a buffer, and the repair's buffer limit is raised to allow for them. The
+# platform bars the hold buffers (HB*xp67) with the other weak cells; they are freed here
+# because they give more delay in less area than a BUFx2.
 set buffers_before [expr {[cell_count BUF*] + [cell_count HB*]}]
+unset_dont_use [get_lib_cells HB*$lvt_suffix]
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin \
   -max_buffer_percent $hold_buffer_percent
+set_flow_dont_use
 set hold_buffers [expr {[cell_count BUF*] + [cell_count HB*] - $buffers_before}]
 
 # legalize

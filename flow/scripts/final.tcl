@@ -5,8 +5,8 @@ source [file join [file dirname [info script]] platform.tcl]
 # open the routed level with the typical corner too, for the clock slew
 set ::clock_tree_built 1
 set corners {ss tt ff}
-puts "opening $build_dir/5_route.odb"
-read_db $build_dir/5_route.odb
+puts "opening $build_dir/6_1_eco.odb"
+read_db $build_dir/6_1_eco.odb
 read_platform_libs $corners
 source $platform_dir/setRC.tcl
 read_level_sdc
@@ -157,4 +157,4 @@ foreach {name value} [list \
 close $summary
 
 # draw the routed level, before fill
-run_python layout_picture.py $build_dir/5_route.odb $report_dir/final.png
+run_python layout_picture.py $build_dir/6_1_eco.odb $report_dir/final.png

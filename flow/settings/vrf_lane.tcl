@@ -28,14 +28,22 @@ set macro_clock_levels 3
 set clock_balance_buffer BUFx4_ASAP7_75t_L
 set clock_balance_tolerance 12
 set clock_balance_rounds 4
-set min_clock_routing_layer M2
+set min_clock_routing_layer M4
 set detour_buffer BUFx4_ASAP7_75t_L
 set hold_margin 0
 set hold_buffer_percent 50
 
 # routing
-set routing_adjustment 0.1
+# M2 and M3 are derated most because pin access and the vertical trunks crowd them, so
+# global routing moves horizontal wires to M4 and some vertical wires to M5.
+set routing_adjustments {M2 0.25 M3 0.05 M4 0.0 M5 0.0}
+# Hold is repaired to zero at global routing. A 5 ps margin there added 2,947 cells to the
+# lane against 901 without it, into its routing hot spots (run R07), so the margin is left
+# to the ECO on the routed database.
 set route_hold_margin 0
+
+# timing repair on the routed database
+set eco_hold_margin 5
 
 # fill
 set filler_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}

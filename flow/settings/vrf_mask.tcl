@@ -31,8 +31,16 @@ set hold_margin 0
 set hold_buffer_percent 50
 
 # routing
-set routing_adjustment 0.1
+# M2 and M3 are derated most because pin access and the vertical trunks crowd them, so
+# global routing moves horizontal wires to M4 and some vertical wires to M5.
+set routing_adjustments {M2 0.35 M3 0.2 M4 0.0 M5 0.0}
+# Hold is repaired to zero at global routing. A 5 ps margin there added 2,947 cells to the
+# lane against 901 without it, into its routing hot spots (run R07), so the margin is left
+# to the ECO on the routed database.
 set route_hold_margin 0
+
+# timing repair on the routed database
+set eco_hold_margin 5
 
 # fill
 set filler_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}

@@ -1,0 +1,149 @@
+# Timing repair on the routed wires
+
+source [file join [file dirname [info script]] platform.tcl]
+
+# Extraction drops the router's patches, so it runs in a session of its own on a saved
+# database, and this session reads the SPEF that it writes.
+set eco_script [info script]
+if {[info exists ::env(EXTRACT_ODB)]} {
+  read_db $::env(EXTRACT_ODB)
+  read_platform_libs
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $::env(EXTRACT_SPEF)
+  exit
+}
+
+# Extract a saved database and read its wires for both corners.
+proc read_extracted {odb_file name} {
+  global build_dir level eco_script
+  set spef_file $build_dir/$name.spef
+  puts "extracting $odb_file"
+  exec env LEVEL=$level EXTRACT_ODB=$odb_file EXTRACT_SPEF=$spef_file \
+    openroad -no_init -threads $::env(THREADS) -exit $eco_script >@ stdout 2>@ stderr
+  foreach corner {ss ff} {
+    read_spef -corner $corner $spef_file
+  }
+}
+
+set ::clock_tree_built 1
+open_stage $build_dir/5_route.odb
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+  -clock $min_clock_routing_layer-$max_routing_layer
+foreach {layer adjustment} $routing_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set block [ord::get_db_block]
+read_extracted $build_dir/5_route.odb eco_before
+
+# judge the routed timing
+set setup_before [sta::worst_slack -max -scene ss]
+set hold_before [sta::worst_slack -min -scene ff]
+puts [format "routed: setup at ss %.1f ps, hold at ff %.1f ps" $setup_before $hold_before]
+report_checks -path_delay min -scenes ff -group_path_count 5 -format full_clock_expanded \
+  -fields {slew cap input_pins fanout} -digits 1 > $report_dir/eco_hold_ff_before.rpt
+report_checks -path_delay max -scenes ss -group_path_count 5 -format full_clock_expanded \
+  -fields {slew cap input_pins fanout} -digits 1 > $report_dir/eco_setup_ss_before.rpt
+
+set repaired 0
+if {$setup_before < 0 || $hold_before < $eco_hold_margin} {
+  # keep every cell where it is
+  set places {}
+  foreach inst [$block getInsts] {
+    dict set places [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+  }
+
+  # repair setup first, then hold with the margin that flat timing needs
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+  unset_dont_use [get_lib_cells HB*$lvt_suffix]
+  repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $setup_margin \
+    -max_buffer_percent $hold_buffer_percent
+  set_flow_dont_use
+
+  # Place only the new and resized cells. The others are locked so that their wires stay.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $places $name] && [lindex [dict get $places $name] 2] eq [[$inst getMaster] getName]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+  }
+  global_connect
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # Drop the wires of every net with a new, moved or resized cell on it.
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+    if {[dict exists $places $name] && [dict get $places $name] eq $now} {
+      continue
+    }
+    incr repaired
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "repair changed $repaired cells on [dict size $touched] nets"
+
+  # route the touched nets again
+  global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
+  set drc_report $report_dir/eco_drc.rpt
+  file delete -force $drc_report
+  detailed_route -output_drc $drc_report -verbose 1
+  set violations 0
+  if {[file exists $drc_report]} {
+    set handle [open $drc_report]
+    set violations [regexp -all -line {^violation type} [read $handle]]
+    close $handle
+  }
+  puts "detailed routing after the repair ends with $violations violations"
+  if {$violations} {
+    error "routing after the repair left $violations violations, see $drc_report"
+  }
+  save_stage 6_1_eco
+  read_extracted $build_dir/6_1_eco.odb eco_after
+}
+
+# report and write the figures
+report_checks -path_delay min -scenes ff -group_path_count 5 -format full_clock_expanded \
+  -fields {slew cap input_pins fanout} -digits 1 > $report_dir/eco_hold_ff.rpt
+report_checks -path_delay max -scenes ss -group_path_count 5 -format full_clock_expanded \
+  -fields {slew cap input_pins fanout} -digits 1 > $report_dir/eco_setup_ss.rpt
+set summary [open $report_dir/eco_summary.txt w]
+foreach {name value} [list \
+  setup_ss_before_ps [format %.1f $setup_before] \
+  hold_ff_before_ps [format %.1f $hold_before] \
+  changed_cells $repaired \
+  wns_ss_ps [format %.1f [sta::worst_slack -max -scene ss]] \
+  tns_ss_ps [format %.1f [sta::total_negative_slack -max -scene ss]] \
+  hold_ff_ps [format %.1f [sta::worst_slack -min -scene ff]] \
+  hold_ss_ps [format %.1f [sta::worst_slack -min -scene ss]]] {
+  puts $summary "$name $value"
+  puts "$name $value"
+}
+close $summary
+
+# keep the routed database when nothing needed repair
+if {!$repaired} {
+  file copy -force $build_dir/5_route.odb $build_dir/6_1_eco.odb
+  puts "no repair needed, copied $build_dir/5_route.odb"
+}
