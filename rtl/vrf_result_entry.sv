@@ -13,6 +13,8 @@ module vrf_result_entry
   input  logic [LANES*LANE_BITS-1:0] result1_data,
   output logic [1:0]                 res_grant_q,
   output logic [3:0]                 res_slot_q,
+  output logic [3:0]                 res_slot_mask_q,
+  output logic [4*LANES-1:0]         res_slot_lane_q,
   output logic [LANES*LANE_BITS-1:0] res_data_q
 );
 
@@ -30,9 +32,28 @@ module vrf_result_entry
     res_grant_q <= result_grant & {2{rst_n}};
   end
 
-  // register the slot
+  // register one copy of the slot for the slot tables, one for the mask partition and one per lane
+  // The copies share input and enable, so they always hold the same slot. Each is placed
+  // beside the logic or pins it drives, and the keep attribute stops synthesis from merging them.
+  (* keep *)
   always_ff @(posedge clk) begin
     if (any_grant) res_slot_q <= granted_slot;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (any_grant) res_slot_mask_q <= granted_slot;
+  end
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_slot
+    logic [3:0] slot_q;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (any_grant) slot_q <= granted_slot;
+    end
+
+    assign res_slot_lane_q[4*lane +: 4] = slot_q;
   end
 
   // register the data, one clock gate per lane slice

@@ -64,6 +64,8 @@ module vrf_top
 
   logic [1:0] res_grant_q;
   logic [3:0] res_slot_q;
+  logic [3:0] res_slot_mask_q;
+  logic [4*LANES-1:0] res_slot_lane_q;
   logic [LANES*LANE_BITS-1:0] res_data_q;
   logic ld_valid_q;
   logic [3:0] ld_slot_q;
@@ -167,6 +169,8 @@ module vrf_top
     .result1_data(result1_data),
     .res_grant_q(res_grant_q),
     .res_slot_q(res_slot_q),
+    .res_slot_mask_q(res_slot_mask_q),
+    .res_slot_lane_q(res_slot_lane_q),
     .res_data_q(res_data_q)
   );
 
@@ -387,7 +391,7 @@ module vrf_top
     .mb_zeroing(mb_zeroing),
     .be(mask_be[0 +: LANE_BYTES]),
     .res_data(res_data_q[0 +: LANE_BITS]),
-    .res_slot(res_slot_q),
+    .res_slot(res_slot_lane_q[0 +: 4]),
     .ld_data(ld_data_q[0 +: LANE_BITS]),
     .ld_slot(ld_slot_q),
     .wr_even_en(wr_even_en[0 +: 2]),
@@ -428,7 +432,7 @@ module vrf_top
     .mb_zeroing(mb_zeroing),
     .be(mask_be[LANE_BYTES +: LANE_BYTES]),
     .res_data(res_data_q[LANE_BITS +: LANE_BITS]),
-    .res_slot(res_slot_q),
+    .res_slot(res_slot_lane_q[4 +: 4]),
     .ld_data(ld_data_q[LANE_BITS +: LANE_BITS]),
     .ld_slot(ld_slot_q),
     .wr_even_en(wr_even_en[2 +: 2]),
@@ -469,7 +473,7 @@ module vrf_top
     .mb_zeroing(mb_zeroing),
     .be(mask_be[2*LANE_BYTES +: LANE_BYTES]),
     .res_data(res_data_q[2*LANE_BITS +: LANE_BITS]),
-    .res_slot(res_slot_q),
+    .res_slot(res_slot_lane_q[8 +: 4]),
     .ld_data(ld_data_q[2*LANE_BITS +: LANE_BITS]),
     .ld_slot(ld_slot_q),
     .wr_even_en(wr_even_en[4 +: 2]),
@@ -510,7 +514,7 @@ module vrf_top
     .mb_zeroing(mb_zeroing),
     .be(mask_be[3*LANE_BYTES +: LANE_BYTES]),
     .res_data(res_data_q[3*LANE_BITS +: LANE_BITS]),
-    .res_slot(res_slot_q),
+    .res_slot(res_slot_lane_q[12 +: 4]),
     .ld_data(ld_data_q[3*LANE_BITS +: LANE_BITS]),
     .ld_slot(ld_slot_q),
     .wr_even_en(wr_even_en[6 +: 2]),
@@ -544,7 +548,7 @@ module vrf_top
     .c1_slot(c1_slot),
     .mw_valid(mw_valid),
     .mw_direct(debug_mask_write),
-    .mw_slot(res_slot_q),
+    .mw_slot(res_slot_mask_q),
     .mw_pd(mw_pd),
     .mw_data(mw_data),
     .be(mask_be),

@@ -29,6 +29,15 @@ if {[dict exists $level_plan blocks]} {
   set block_levels [dict get $level_plan blocks]
 }
 
+# Read the partitions' views from a copy when VIEW_DIR names one (VIEW_DIR/BLOCK), so that
+# the top is not disturbed while a partition writes its views again.
+proc view_dir {block} {
+  if {[info exists ::env(VIEW_DIR)] && $::env(VIEW_DIR) ne ""} {
+    return $::env(VIEW_DIR)/$block
+  }
+  return build/$block/abstract
+}
+
 # read the technology, cell, macro and partition LEFs
 proc read_platform_lefs {} {
   global platform_dir block_levels
@@ -37,7 +46,7 @@ proc read_platform_lefs {} {
   read_lef $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef
   read_lef $platform_dir/lef/fakeregfile_64x64.lef
   foreach block $block_levels {
-    read_lef build/$block/abstract/$block.lef
+    read_lef [view_dir $block]/$block.lef
   }
 }
 
@@ -58,7 +67,7 @@ proc read_platform_libs {{corners {ss ff}}} {
     }
     read_liberty -corner $corner $lib_dir/fakeregfile_64x64.lib
     foreach block $block_levels {
-      read_liberty -corner $corner build/$block/abstract/${block}_$corner.lib
+      read_liberty -corner $corner [view_dir $block]/${block}_$corner.lib
     }
   }
 }

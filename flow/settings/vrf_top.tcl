@@ -16,9 +16,37 @@ set cut_pitch_m8_m9 0.114
 # inflation spread the issue and debug logic along the north strip for 51 ps of setup, so
 # placement is driven by timing alone, at a density that keeps those cones together.
 set place_density 0.80
+
+# Fence the slot tables' copy of the result slot beside the slot tables in the north strip.
+# Left free, timing-driven placement put it by the result pins in the south strip, and every
+# path from it then crossed the die twice (south to the slot lookup, back to the mask
+# partition's write pins), for -158 ps.
+dict lappend level_plan fences [dict create name slot_lookup cells {res_slot_q*_reg} \
+  box {186.84 180.90 191.16 182.52}]
 set timing_driven 1
 set routability_driven 0
 set max_routing_layer M7
 set min_routing_layer M2
 set setup_margin 0.0
 set slvt_share_max 0.28
+
+# clock tree
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_cluster_size 20
+set clock_cluster_diameter 25
+set min_clock_routing_layer M4
+set partition_clock_buffer BUFx12f_ASAP7_75t_L
+set clock_delay_buffer BUFx4_ASAP7_75t_L
+set clock_delay_step 18
+set clock_balance_tolerance 8
+set clock_balance_rounds 12
+set hold_margin 5
+set hold_buffer_percent 50
+
+# routing
+set routing_adjustments {M2 0.1 M3 0.05 M4 0.1 M5 0.05 M6 0.05 M7 0.05}
+set route_hold_margin 0
+
+# fill
+set filler_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}

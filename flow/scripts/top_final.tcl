@@ -1,0 +1,178 @@
+# Top fill, final views, merged GDS and reports
+
+source [file join [file dirname [info script]] platform.tcl]
+
+# open the routed top with the typical corner too, for the clock slew
+set ::clock_tree_built 1
+set corners {ss tt ff}
+puts "opening $build_dir/5_route.odb"
+read_db $build_dir/5_route.odb
+read_platform_libs $corners
+source $platform_dir/setRC.tcl
+set_upper_layer_rc
+read_level_sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# fill every gap in the rows, keeping the taps
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+
+# Write the database and the DEF before extraction, which drops the router's patches.
+save_stage 6_final
+write_def $build_dir/6_final.def
+
+# write the netlist without taps and fill, the partitions as instances
+set physical_only {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {![llength [get_lib_cells -quiet */[$master getName]]]} {
+      lappend physical_only [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical_only $build_dir/6_final.v
+
+# Stream the GDS with the platform's layer map and merge the partitions' own GDS into it.
+# KLayout finds the LEFs relative to the DEF's folder. The register-file macro has no
+# layout, so it stays an empty cell. PARTITION_GDS names the partitions' GDS files, and
+# with PARTITION_GDS empty the partitions stay empty cells too, for a trial of the merge.
+set layout_tech $build_dir/klayout.lyt
+set lef_files [list $platform_dir/lef/asap7_tech_1x_201209.lef \
+  $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $platform_dir/lef/fakeregfile_64x64.lef]
+foreach partition $block_levels {
+  lappend lef_files [file normalize [view_dir $partition]/$partition.lef]
+}
+exec python3 $::env(FLOW_HOME)/util/generate_klayout_tech.py \
+  --template $platform_dir/KLayout/asap7.lyt --output $layout_tech \
+  --lef-files {*}$lef_files --reference-dir $build_dir >@ stdout 2>@ stderr
+set cell_layouts [list $platform_dir/gds/asap7sc7p5t_28_L_220121a.gds \
+  $platform_dir/gds/asap7sc7p5t_28_SL_220121a.gds]
+set allow_empty {fakeregfile_.*}
+set partition_layouts {}
+if {[info exists ::env(PARTITION_GDS)]} {
+  set partition_layouts $::env(PARTITION_GDS)
+}
+if {[llength $partition_layouts]} {
+  foreach layout $partition_layouts {
+    if {![file exists $layout]} {
+      error "partition GDS $layout is missing"
+    }
+    puts "merging $layout"
+  }
+} else {
+  puts "no partition GDS given: the partitions stay empty cells in this GDS"
+  append allow_empty |[join $block_levels |]
+}
+set ::env(GDS_ALLOW_EMPTY) "^($allow_empty)\$"
+puts "streaming $build_dir/6_final.gds"
+exec klayout -zz -rd design_name=$level -rd in_def=$build_dir/6_final.def \
+  -rd in_files=[join [concat $cell_layouts $partition_layouts]] -rd seal_file= \
+  -rd out_file=$build_dir/6_final.gds -rd tech_file=$layout_tech -rd layer_map= \
+  -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr
+
+# extract parasitics and read them for every corner
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/6_final.spef
+foreach corner $corners {
+  read_spef -corner $corner $build_dir/6_final.spef
+}
+
+# timing reports: setup at ss, hold at ff and ss
+report_checks -path_delay max -scenes ss -group_path_count 5 -format full_clock_expanded \
+  -fields {slew cap input_pins fanout} -digits 1 > $report_dir/final_setup_ss.rpt
+report_checks -path_delay min -scenes ff -group_path_count 5 -format full_clock_expanded \
+  -fields {slew cap input_pins fanout} -digits 1 > $report_dir/final_hold_ff.rpt
+report_checks -path_delay min -scenes ss -group_path_count 5 -format full_clock_expanded \
+  -fields {slew cap input_pins fanout} -digits 1 > $report_dir/final_hold_ss.rpt
+report_clock_skew -setup -scenes ss > $report_dir/final_clock.rpt
+report_clock_skew -hold -scenes ff >> $report_dir/final_clock.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/final_drv.rpt
+report_wire_length -detailed_route -summary > $report_dir/final_wire.rpt
+
+# clock arrival at the top's registers and at the partitions' clock pins for each corner
+set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+set clock_figures {}
+foreach corner $corners {
+  set arrivals {}
+  dict for {pin values} [dict get $latencies clk] {
+    if {[dict exists $values $corner]} {
+      lappend arrivals [expr {1e12 * [dict get $values $corner]}]
+    }
+  }
+  set arrivals [lsort -real $arrivals]
+  set slew 0.0
+  foreach pin [all_registers -clock_pins] {
+    set vertex [lindex [$pin vertices] 0]
+    foreach edge {rise fall} {
+      set slew [expr {max($slew, [$vertex slew_scenes_string $edge [list [sta::find_scene $corner]] max 0 3])}]
+    }
+  }
+  set mean [mean_clock_arrival clk $corner]
+  lappend clock_figures clock_latency_${corner}_ps [format %.1f $mean] \
+    clock_skew_${corner}_ps [format %.1f [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]] \
+    clock_pin_slew_${corner}_ps [format %.1f $slew]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set pin [get_pins [$inst getName]/clk]
+    set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    lappend clock_figures [$inst getName]_clock_pin_${corner}_ps \
+      [format %.1f [expr {1e12 * [dict get $arrival clk $corner]}]]
+  }
+}
+
+# count the router's markers, cells and areas
+set violations 0
+set handle [open $report_dir/route_drc.rpt]
+set violations [regexp -all -line {^violation type} [read $handle]]
+close $handle
+set square [expr {double([$block getDbUnitsPerMicron]) ** 2}]
+set cells 0
+set std_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getName] in $physical_only} {
+    continue
+  }
+  incr cells
+  set std_area [expr {$std_area + [$master getWidth] * [$master getHeight] / $square}]
+}
+set wire_length 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    incr wire_length [$wire getLength]
+  }
+}
+
+# write the figures
+set summary [open $report_dir/final_summary.txt w]
+foreach {name value} [list \
+  cells $cells \
+  cell_area_um2 [format %.1f $std_area] \
+  buffers [expr {[cell_count BUF*] + [cell_count HB*]}] \
+  wire_length_um [format %.0f [ord::dbu_to_microns $wire_length]] \
+  router_violations $violations \
+  partition_gds [llength $partition_layouts] \
+  wns_ss_ps [format %.1f [sta::worst_slack -max -scene ss]] \
+  tns_ss_ps [format %.1f [sta::total_negative_slack -max -scene ss]] \
+  hold_ff_ps [format %.1f [sta::worst_slack -min -scene ff]] \
+  hold_ss_ps [format %.1f [sta::worst_slack -min -scene ss]] \
+  hold_tt_ps [format %.1f [sta::worst_slack -min -scene tt]] \
+  {*}$clock_figures] {
+  puts $summary "$name $value"
+  puts "$name $value"
+}
+close $summary
+
+# draw the routed top, before fill
+run_python layout_picture.py $build_dir/5_route.odb $report_dir/final.png

@@ -1,0 +1,35 @@
+# Farandole-VRF top level clock tree, routing and assembly
+
+.PHONY: top-cts top-route top-final
+
+top-cts: build/vrf_top/4_cts.odb
+top-route: build/vrf_top/5_route.odb
+top-final: build/vrf_top/6_final.gds
+
+# The top reads the partitions' routed views. VIEW_DIR points the flow at a copy of them
+# (VIEW_DIR/BLOCK), which then stands in the prerequisites too.
+ifdef VIEW_DIR
+TOP_VIEWS = $(foreach part,$(PARTITIONS),$(VIEW_DIR)/$(part)/$(part).lef $(VIEW_DIR)/$(part)/$(part)_ss.lib $(VIEW_DIR)/$(part)/$(part)_tt.lib $(VIEW_DIR)/$(part)/$(part)_ff.lib)
+else
+TOP_VIEWS = $(PARTITION_VIEWS)
+endif
+
+# The partitions' GDS is merged into the top's. An empty TOP_PARTITION_GDS leaves them as
+# empty cells, which serves only as a trial of the merge.
+TOP_PARTITION_GDS ?= $(foreach part,$(PARTITIONS),build/$(part)/6_final.gds)
+TOP_FLOW = $(call FLOW_COMMON,vrf_top) $(call SDC_FILES,vrf_top) $(TOP_VIEWS)
+
+# clock tree, balanced against the partitions' insertion delay
+build/vrf_top/4_cts.odb: build/vrf_top/3_place.odb flow/scripts/top_cts.tcl $(TOP_FLOW)
+	$(STAGE) --name vrf_top-cts --inputs $^ --outputs $@ --log build/vrf_top/logs/4_cts.log -- \
+	  env LEVEL=vrf_top $(OPENROAD) flow/scripts/top_cts.tcl
+
+# global and detailed routing on M2 to M7
+build/vrf_top/5_route.odb: build/vrf_top/4_cts.odb flow/scripts/top_route.tcl $(TOP_FLOW)
+	$(STAGE) --name vrf_top-route --inputs $^ --outputs $@ --log build/vrf_top/logs/5_route.log -- \
+	  env LEVEL=vrf_top $(OPENROAD) flow/scripts/top_route.tcl
+
+# fill, final views and the merged GDS
+build/vrf_top/6_final.odb build/vrf_top/6_final.def build/vrf_top/6_final.v build/vrf_top/6_final.gds &: build/vrf_top/5_route.odb flow/scripts/top_final.tcl flow/scripts/layout_picture.py $(TOP_FLOW) $(TOP_PARTITION_GDS)
+	$(STAGE) --name vrf_top-final --inputs $^ --outputs build/vrf_top/6_final.odb build/vrf_top/6_final.def build/vrf_top/6_final.v build/vrf_top/6_final.gds --log build/vrf_top/logs/6_final.log -- \
+	  env LEVEL=vrf_top PARTITION_GDS="$(TOP_PARTITION_GDS)" $(OPENROAD) flow/scripts/top_final.tcl
