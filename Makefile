@@ -20,7 +20,7 @@ FLOW_COMMON = flow/plan.json flow/scripts/platform.tcl flow/settings/$(1).tcl
 SYNTH_FILES = flow/synth/synth.tcl flow/synth/vrf_clock_gate.v $(wildcard designs/*.json)
 SDC_FILES = $(wildcard flow/sdc/$(1)*.sdc)
 
-.PHONY: all synth floorplan pdn place early bench vectors vectors-check model-test xcheck check-plan ci clean
+.PHONY: all synth floorplan pdn place bumps bumps-check signoff views early bench vectors vectors-check model-test xcheck check-plan ci clean
 .SECONDARY:
 
 all: place
@@ -59,14 +59,56 @@ build/%/3_place.odb: build/%/3_gpl.odb flow/scripts/detail_place.tcl flow/script
 	$(STAGE) --name $*-detail_place --inputs $^ --outputs $@ --log build/$*/logs/3_place.log -- \
 	  env LEVEL=$* $(OPENROAD) flow/scripts/detail_place.tcl
 
-# partition views for the top
+# Partition views for the top. Until the partitions route clean, the top is built on views
+# of the placed partitions, with estimated wires and ideal clocks.
 # A pattern rule takes one % only, so each partition gets a grouped rule of its own.
 define PARTITION_VIEW_RULE
 build/$(1)/abstract/$(1).lef build/$(1)/abstract/$(1)_ss.lib build/$(1)/abstract/$(1)_tt.lib build/$(1)/abstract/$(1)_ff.lib &: build/$(1)/3_place.odb flow/scripts/abstract.sh flow/scripts/abstract.tcl $(call FLOW_COMMON,$(1)) $(call SDC_FILES,$(1))
 	$$(STAGE) --name $(1)-abstract --inputs $$^ --outputs build/$(1)/abstract/$(1).lef build/$(1)/abstract/$(1)_ss.lib build/$(1)/abstract/$(1)_tt.lib build/$(1)/abstract/$(1)_ff.lib --log build/$(1)/logs/abstract.log -- \
-	  env LEVEL=$(1) bash flow/scripts/abstract.sh
+	  env LEVEL=$(1) ABSTRACT_ODB=build/$(1)/3_place.odb bash flow/scripts/abstract.sh
 endef
 $(foreach part,$(PARTITIONS),$(eval $(call PARTITION_VIEW_RULE,$(part))))
+
+# clock tree, routing, assembly and checks
+include flow/route.mk flow/top.mk flow/checks.mk flow/scan.mk
+
+# The top's bump sites as sources for the sign-off grid analysis. The file is committed,
+# and bumps-check compares it with one written from the current grid.
+bumps: build/vrf_top/2_pdn.odb
+	openroad -no_init -exit -python flow/scripts/bump_sources.py build/vrf_top/2_pdn.odb signoff/vrf_top.bumps.toml
+
+bumps-check: build/vrf_top/2_pdn.odb
+	openroad -no_init -exit -python flow/scripts/bump_sources.py build/vrf_top/2_pdn.odb build/vrf_top/bumps.toml
+	diff build/vrf_top/bumps.toml signoff/vrf_top.bumps.toml
+
+# sign-off of every level, then the own checks, flat timing and the shift simulation
+# Every step runs, and the target fails at the end if any of them failed.
+SIGNOFF_JOBS ?= $(THREADS)
+signoff: $(foreach level,$(LEVELS),build/$(level)/6_final.gds) build/vrf_top/assembled.v
+	status=0; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out build/signoff/$$level || status=1; \
+	done; \
+	$(MAKE) -k checks flat-timing scan-shift || status=1; \
+	exit $$status
+
+# hand-off views of the assembled design
+VIEWS = build/views
+TOP_VIEW_FILES = build/vrf_top/abstract/vrf_top.lef build/vrf_top/abstract/vrf_top_ss.lib build/vrf_top/abstract/vrf_top_tt.lib build/vrf_top/abstract/vrf_top_ff.lib
+
+$(TOP_VIEW_FILES) &: build/vrf_top/6_final.odb build/vrf_top/6_final.gds flow/scripts/abstract.sh flow/scripts/abstract.tcl $(call FLOW_COMMON,vrf_top) $(call SDC_FILES,vrf_top)
+	$(STAGE) --name vrf_top-abstract --inputs $^ --outputs $(TOP_VIEW_FILES) --log build/vrf_top/logs/abstract.log -- \
+	  env LEVEL=vrf_top bash flow/scripts/abstract.sh
+
+views: build/vrf_top/6_final.gds build/vrf_top/assembled.v $(TOP_VIEW_FILES) $(foreach level,$(LEVELS),build/$(level)/6_final.spef)
+	rm -rf $(VIEWS) && mkdir -p $(VIEWS)/spef $(VIEWS)/sdc
+	cp build/vrf_top/6_final.gds $(VIEWS)/vrf_top.gds
+	cp build/vrf_top/assembled.v $(VIEWS)/vrf_top.v
+	cp $(TOP_VIEW_FILES) $(VIEWS)/
+	$(foreach level,$(LEVELS),cp build/$(level)/6_final.spef $(VIEWS)/spef/$(level).spef &&) true
+	cp flow/sdc/vrf_top.func.sdc flow/sdc/vrf_top.shift.sdc $(VIEWS)/sdc/
+	cp build/vrf_top/pin_order.txt $(VIEWS)/vrf_top.pins.txt
+	ls -l $(VIEWS) $(VIEWS)/spef $(VIEWS)/sdc
 
 # constraints and taps before routing
 early: build/vrf_lane/3_gpl.odb build/vrf_mask/synth.v build/vrf_top/synth.v $(PARTITION_VIEWS)
@@ -103,7 +145,7 @@ function-%:
 	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/$*.function
 
 ci:
-	$(MAKE) model-test vectors-check xcheck
+	$(MAKE) model-test vectors-check xcheck checks-test
 	$(foreach level,$(LEVELS),$(MAKE) function-$(level) &&) true
 	$(MAKE) check-plan early
 	@echo "ci: every check passed"

@@ -113,7 +113,7 @@ Lane partition
    * - ``res_slot``
      - in
      - R1
-     - top result slot register, shared by every lane and the mask partition
+     - top result slot register, one copy for each lane
      - 270 ps
      - 330 ps
      - ``result_slot_budget``
@@ -155,7 +155,7 @@ Lane partition
 
 Each estimate is the launching register (75 ps), the logic behind it, the wire and the top's
 buffer (30 ps). The read rows and banks add 90 ps of decode and select to 150 um of wire (135 ps).
-``be`` adds 20 ps inside the mask partition. The shared slot registers add 30 ps of fan-out
+``be`` adds 20 ps inside the mask partition. The load slot register, shared by every lane, adds 30 ps of fan-out
 buffering, and the write controls one gate. ``dbg_wdata`` crosses 320 um (290 ps).
 
 The tightest inside path starts at ``res_slot``. The slot selects the merge state of its entry,
@@ -206,7 +206,7 @@ Mask partition
    * - ``mw_slot``
      - in
      - R1
-     - top result slot register, debug select
+     - top result slot register (the mask partition's copy), debug select
      - 160 ps
      - 200 ps
      - ``write_slot_budget``
@@ -255,7 +255,9 @@ Mask partition
 
 The C1 checks (slot in flight, destination parity, reserved codes) take about 180 ps after the
 issue register: a 16-way lookup of the slot valid bits and two gate levels. The slot-table lookup
-of R1 is the same 16-way lookup of destination and kind. ``be`` counts 135 ps of wire, the top's
+of R1 is the same 16-way lookup of destination and kind. On the top's first clock tree (run R09) the lookup's
+outputs left 392 ps after the registers' mean clock arrival, and the debug read select carries
+them into ``c1_kind``, whose budget is 200 ps. That budget and the debug arbitration are open. ``be`` counts 135 ps of wire, the top's
 buffer and about 145 ps inside the lane (100 um of wire, fan-out to 16 merge-state entries and
 setup).
 

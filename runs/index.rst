@@ -5,6 +5,9 @@ Each row is a run that decided something. WNS and TNS are at the slow corner, ho
 corner, both with ideal clocks until a clock tree is built. Overflow and DRC count are left blank
 for stages that don't route.
 
+Rows marked ``see rec.`` ran on the commit that adds their record. Detailed routing counts are
+the violations after the last iteration that ran.
+
 ===== ========= ========== ============ ========= ======== ========== ======== ===== =========== ==========
 Run   Commit    Level      Stage        WNS (ps)  TNS (ps) Hold (ps)  Overflow DRC   Area (um2)  Record
 ===== ========= ========== ============ ========= ======== ========== ======== ===== =========== ==========
@@ -19,6 +22,13 @@ R05   d307a59     vrf_mask   placement    +116.1    0        -0.3       \-      
 R05   d307a59     vrf_top    placement    -13.3     -41.0    -0.6       \-       \-    1,797.5     r05_top_place
 R06   trial     vrf_lane   clock tree   -1.1      -2.2     +1.4       5,674    \-    \-          r06_partition_cts_trial
 R06   trial     vrf_mask   clock tree   +34.7     0        +1.1       0        \-    \-          r06_partition_cts_trial
+R07   see rec.  vrf_lane   clock tree   +6.8      0        -6.6       \-       \-    \-          r07_partition_route
+R07   see rec.  vrf_mask   clock tree   +3.8      0        -3.7       \-       \-    \-          r07_partition_route
+R07   see rec.  vrf_lane   detail route \-        \-       \-         0        1,564 \-          r07_partition_route
+R07   see rec.  vrf_mask   detail route \-        \-       \-         0        5,124 \-          r07_partition_route
+R08   see rec.  all        scan shift   \-        \-       \-         \-       \-    \-          r08_scan_shift_placed
+R09   see rec.  vrf_top    placement    -6.6      -21.9    -0.6       \-       \-    1,785.6     r09_top_slot_copies_and_tree
+R09   see rec.  vrf_top    clock tree   -171.4    -4,548   +4.0       \-       \-    \-          r09_top_slot_copies_and_tree
 ===== ========= ========== ============ ========= ======== ========== ======== ===== =========== ==========
 
 Areas are placed standard-cell area without macros, taps or fill. Rows marked ``trial`` ran

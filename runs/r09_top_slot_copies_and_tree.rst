@@ -52,13 +52,25 @@ Before repair the tree read -315.3 ps of setup at ss and -98.7 ps of hold at ff.
 does not converge: one BUFx4 step (about 23 ps) is larger than its 8 ps tolerance, and the outer
 lanes' branches arrive 36 ps after the inner ones.
 
-The worst setup path is a budget miss, not a tree fault. The slot tables' copy feeds the lookup,
-then ``r1_mask_write`` and the mask partition's ``mw_pd``, ``mw_valid`` and ``mw_direct`` pins, and
-through the debug core's ``mask_ok`` also ``c1_kind``. It arrives about 886 ps after the clock,
-against input budgets of 380 and 200 ps at the mask partition. Views with an ideal clock hid it,
-because the placed mask partition had over 100 ps to spare behind those pins. The debug
-arbitration or the budgets in Partition budgets must change, and that document still describes
-one shared slot register.
+The worst setup path runs from the slot tables' copy of the result slot through the lookup to
+``u_mask/c1_kind`` (the same cone feeds ``mw_pd``, ``mw_valid`` and ``mw_direct``):
+
+::
+
+   618.5 ^ res_slot_q[1]_reg/CLK (SDFHx1_ASAP7_75t_L)
+   959.0 v u_mask/c1_kind[0] (vrf_mask)
+  1336.0 ^ u_mask/clk (vrf_mask)
+  -513.5  787.6   library setup time
+          -171.4   slack (VIOLATED)
+
+The data leave 392 ps after the top registers' mean clock arrival. ``c1_kind`` has a budget of
+200 ps (Partition budgets), because it was meant to come straight from the issue register, and
+``mw_pd`` and ``mw_valid`` have 380 ps. The debug core's ``mask_ok`` brings the slot lookup into
+``c1_kind`` through the debug read select, so the miss is one of the budgets and the logic, not
+of the tree. At placement, with the views of the placed partitions and ideal clocks, the path
+was not among the worst, and why the two views differ by that much at this pin was not traced.
+The debug arbitration or the budgets must change. The top's skew of 175 ps adds to it, since the launching copy is clocked 51 ps after the
+mean.
 
 Routing of the top on M2 to M7 was started on this tree and had not finished when the pass was
 recorded. There is no routed top, fill or merged GDS yet.

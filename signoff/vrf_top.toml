@@ -1,4 +1,4 @@
-include = "signoff/vrf_top.limits.toml"
+include = ["signoff/vrf_top.limits.toml", "signoff/vrf_top.bumps.toml"]
 design = "designs/vrf_top.json"
 
 [files]
