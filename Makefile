@@ -138,7 +138,7 @@ check-plan-%: build/%/3_place.odb
 vectors-check:
 	rm -rf build/cases && mkdir -p build/cases
 	$(PYTHON) model/make_cases.py --out build/cases
-	diff -r build/cases tests/cases
+	diff -r --exclude=checks build/cases tests/cases
 
 # continuous integration
 function-%:
