@@ -70,6 +70,10 @@ With global-routing parasitics, the lane's macros are clocked about 110 ps after
 ff, against 19 ps with placement estimates: one unbuffered long wire drives ``clkbal_1_54``
 (100 ps of delay and 301 ps of slew).
 
+With the global-routing hold margin at zero the lane's repair added 402 cells, from -74.7 ps of
+setup at ss and -42.8 ps of hold at ff, and the mask's 341. The lane's detailed route then began
+at 24,257 violations, against 27,205 with the margin, and was stopped with the pass.
+
 Next
 ----
 

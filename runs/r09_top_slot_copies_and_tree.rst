@@ -72,8 +72,12 @@ was not among the worst, and why the two views differ by that much at this pin w
 The debug arbitration or the budgets must change. The top's skew of 175 ps adds to it, since the launching copy is clocked 51 ps after the
 mean.
 
-Routing of the top on M2 to M7 was started on this tree and had not finished when the pass was
-recorded. There is no routed top, fill or merged GDS yet.
+A global route of this tree on M2 to M7 (``flow/scripts/top_route.tcl`` on a copy of the tree
+database, outside ``make``) had no overflow and light use (M2 24.7%, M3 19.4%, M4 27.0%, M5
+11.4%, M6 16.2%, M7 1.0%). With its parasitics setup read -193.5 ps at ss and hold -36.1 ps at
+ff. Repair fixed hold (+0.03 ps) with 874 cells and stopped at -186.9 ps on ``u_mask/c1_kind[0]``
+(RSZ-0062), the budget miss above. Detailed routing was stopped with the pass, so there is no
+routed top, fill or merged GDS yet.
 
 Noticed
 -------
