@@ -256,8 +256,9 @@ Mask partition
 The C1 checks (slot in flight, destination parity, reserved codes) take about 180 ps after the
 issue register: a 16-way lookup of the slot valid bits and two gate levels. The slot-table lookup
 of R1 is the same 16-way lookup of destination and kind. On the top's first clock tree (run R09) the lookup's
-outputs left 392 ps after the registers' mean clock arrival, and the debug read select carries
-them into ``c1_kind``, whose budget is 200 ps. That budget and the debug arbitration are open. ``be`` counts 135 ps of wire, the top's
+outputs left 392 ps after the registers' mean clock arrival, and the debug read select carried
+them into ``c1_kind``, whose budget is 200 ps. A debug mask access now waits on the registered
+result grant alone, so the lookup no longer reaches the C1 selects (run R11). ``be`` counts 135 ps of wire, the top's
 buffer and about 145 ps inside the lane (100 um of wire, fan-out to 16 merge-state entries and
 setup).
 

@@ -248,8 +248,8 @@ in which the access cannot meet the pipeline:
 * A vector read or write waits until no operation is in C1 and no stage from the result or load
   entry register to the last bypass entry holds the register. A write also waits for a cycle in
   which the bank's write port is free.
-* A mask read or write waits until no operation is in C1 or C2 and no vector compare result is
-  being written.
+* A mask read or write waits until no operation is in C1 or C2 and no result is granted in the
+  result entry register, whatever its kind.
 
 So the access is ordered after every operation issued before it and every write of the register
 that reached the pins before the access began, and before every later one. A write of the same

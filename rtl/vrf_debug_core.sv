@@ -20,7 +20,7 @@ module vrf_debug_core
   input  logic                       c2_busy,
   input  logic                       r1_vector,
   input  logic [6:0]                 r1_tag,
-  input  logic                       r1_mask_write,
+  input  logic                       r1_granted,
   input  logic [BYPASS_DEPTH-1:0]    exec_valid,
   input  logic [7*BYPASS_DEPTH-1:0]  exec_tags,
   input  logic                       l1_valid,
@@ -137,7 +137,9 @@ module vrf_debug_core
 
   assign vector_read_ok = ~c1_busy & ~(access_register[0] ? odd_read_blocked : even_read_blocked);
   assign vector_write_ok = ~c1_busy & ~(access_register[0] ? odd_write_blocked : even_write_blocked);
-  assign mask_ok = ~c1_busy & ~c2_busy & ~r1_mask_write;
+  // A mask access waits out every result grant, not only a compare's. The compare flag comes
+  // from the slot lookup, which left too little time for the C1 selects into the mask partition.
+  assign mask_ok = ~c1_busy & ~c2_busy & ~r1_granted;
 
   // make the access
   assign waiting = (state_q == CORE_WAIT) & request_seen;

@@ -63,6 +63,7 @@ module vrf_top
   logic rst_mask_q;
 
   logic [1:0] res_grant_q;
+  logic r1_granted;
   logic [3:0] res_slot_q;
   logic [3:0] res_slot_mask_q;
   logic [4*LANES-1:0] res_slot_lane_q;
@@ -154,6 +155,11 @@ module vrf_top
   // Both copies release on the same edge, so an issue in the first cycle after reset reaches C2 in both levels.
   always_ff @(posedge clk) begin
     rst_q <= rst_n;
+  end
+
+  // The keep attribute stops synthesis from merging the copy into rst_q.
+  (* keep *)
+  always_ff @(posedge clk) begin
     rst_mask_q <= rst_n;
   end
 
@@ -331,7 +337,7 @@ module vrf_top
     .c2_busy(c2_valid),
     .r1_vector(r1_vector),
     .r1_tag(r1_tag),
-    .r1_mask_write(r1_mask_write),
+    .r1_granted(r1_granted),
     .exec_valid(exec_valid),
     .exec_tags(exec_tags),
     .l1_valid(l1_valid),
@@ -361,6 +367,9 @@ module vrf_top
     .clear(error_clear),
     .error_value(error_value)
   );
+
+  // hold off debug mask accesses on any result grant
+  assign r1_granted = res_grant_q[0] | res_grant_q[1];
 
   // share the mask write port between compare results and debug writes
   assign mw_valid = r1_mask_write | debug_mask_write;

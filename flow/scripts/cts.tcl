@@ -156,10 +156,75 @@ foreach inst [$block getInsts] {
 }
 puts "copied $gate_copies clock gates into the channels of their registers"
 
+# Split a gate whose registers spread over more than gate_band um of height into one copy
+# a band. The mask's register gates stand beside their write decode, and the trees of 40
+# gates, each over 64 registers and 100 um, piled up around them (run R11).
+if {[info exists gate_band]} {
+  set band_height [ord::microns_to_dbu $gate_band]
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set gated [[$inst findITerm GCLK] getNet]
+    set sinks {}
+    foreach iterm [$gated getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend sinks [list [lindex [pin_center $iterm] 1] $iterm]
+      }
+    }
+    if {![llength $sinks]} {
+      continue
+    }
+    set sinks [lsort -integer -index 0 $sinks]
+    set span [expr {[lindex $sinks end 0] - [lindex $sinks 0 0]}]
+    set bands [expr {int(ceil(double($span) / $band_height))}]
+    if {$bands < 2} {
+      continue
+    }
+    set size [expr {int(ceil(double([llength $sinks]) / $bands))}]
+    for {set band 0} {$band < $bands} {incr band} {
+      set members [lrange $sinks [expr {$band * $size}] [expr {($band + 1) * $size - 1}]]
+      if {![llength $members]} {
+        continue
+      }
+      if {$band == 0} {
+        set copy $inst
+        set net $gated
+      } else {
+        set copy [odb::dbInst_create $block [$inst getMaster] [$inst getName]_band$band]
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+          }
+        }
+        set net [odb::dbNet_create $block [$gated getName]_band$band]
+        $net setSigType CLOCK
+        [$copy findITerm GCLK] connect $net
+        incr gate_copies
+      }
+      set sum_x 0
+      set sum_y 0
+      foreach member $members {
+        set iterm [lindex $member 1]
+        lassign [pin_center $iterm] x y
+        incr sum_x $x
+        incr sum_y $y
+        if {$band > 0} {
+          $iterm disconnect
+          $iterm connect $net
+        }
+      }
+      $copy setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+      $copy setPlacementStatus PLACED
+    }
+  }
+  puts "$gate_copies clock gate copies after splitting by height"
+}
+
 # Split every signal net that runs from one channel into another with a buffer at the far
 # channel's mouth, on the side where the detour is shorter. The global router does not
 # find such detours by itself and routes across the macros instead.
-set detours 0
+set mouths {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
     continue
@@ -193,15 +258,44 @@ foreach net [$block getNets] {
     set x [expr {$sum_x / [llength $loads]}]
     set y [expr {$sum_y / [llength $loads]}]
     if {2 * $rows_top - $driver_y - $y < $driver_y + $y - 2 * $rows_bottom} {
-      set mouth [expr {$rows_top + [ord::microns_to_dbu 1.5]}]
+      set side top
     } else {
-      set mouth [expr {$rows_bottom - [ord::microns_to_dbu 1.0]}]
+      set side bottom
     }
-    add_buffer $detour_buffer detour_$detours $net $loads $x $mouth
+    dict lappend mouths "$channel $side" [list $x $net $loads]
+  }
+}
+
+# Spread each mouth's buffers over the channel's width and a few rows. Placed at their
+# loads' centre, 96 of the lane's buffers stood in one 10 um square at a mouth, which held
+# most of its detailed-routing violations (run R07).
+set detours 0
+set row_height [[lindex [$block getRows] 0] getSite]
+set row_height [$row_height getHeight]
+dict for {key buffers} $mouths {
+  lassign $key channel side
+  lassign [lindex $channels $channel] left right
+  set left [expr {$left + [ord::microns_to_dbu 1.0]}]
+  set pitch [expr {double($right - [ord::microns_to_dbu 1.0] - $left) / [llength $buffers]}]
+  set index 0
+  foreach buffer [lsort -integer -index 0 $buffers] {
+    lassign $buffer x net loads
+    set x [expr {$left + ($index + 0.5) * $pitch}]
+    set rows [expr {($index % 4) * $row_height}]
+    if {$side eq "top"} {
+      set y [expr {$rows_top + [ord::microns_to_dbu 1.5] + $rows}]
+    } else {
+      set y [expr {$rows_bottom - [ord::microns_to_dbu 1.0] - $rows}]
+    }
+    add_buffer $detour_buffer detour_$detours $net $loads $x $y
     incr detours
+    incr index
   }
 }
 puts "split $detours nets at the channel mouths"
+if {$detours} {
+  set_placement_padding -instances [get_cells detour_*] -left 2 -right 2
+}
 
 # Build the tree. The tree builder moves clock gates toward its own branches, which put
 # some gates in one channel and their registers in the other, so the gates are locked.

@@ -22,6 +22,8 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_cluster_size 20
 set clock_cluster_diameter 25
+# one gate copy for every 30 um of its registers' height
+set gate_band 30
 set clock_balance_buffer BUFx4_ASAP7_75t_L
 set clock_balance_tolerance 12
 set clock_balance_rounds 4
