@@ -153,11 +153,12 @@ module vrf_top
 
   // register the reset pin for the top and, in parallel, for the mask partition
   // Both copies release on the same edge, so an issue in the first cycle after reset reaches C2 in both levels.
+  // The keep attributes stop synthesis from merging the two registers.
+  (* keep *)
   always_ff @(posedge clk) begin
     rst_q <= rst_n;
   end
 
-  // The keep attribute stops synthesis from merging the copy into rst_q.
   (* keep *)
   always_ff @(posedge clk) begin
     rst_mask_q <= rst_n;
@@ -372,9 +373,12 @@ module vrf_top
   assign r1_granted = res_grant_q[0] | res_grant_q[1];
 
   // share the mask write port between compare results and debug writes
+  // The data and register select on the registered grant. A debug write is made only without
+  // a grant, so this equals a select on the debug write, whose decode left the 64 data bits
+  // 46 ps short of the mask partition at placement.
   assign mw_valid = r1_mask_write | debug_mask_write;
-  assign mw_pd = debug_mask_write ? access_register[5:0] : r1_tag[5:0];
-  assign mw_data = debug_mask_write ? access_wdata : res_data_q[63:0];
+  assign mw_pd = r1_granted ? r1_tag[5:0] : access_register[5:0];
+  assign mw_data = r1_granted ? res_data_q[63:0] : access_wdata;
 
   // lane partitions
   vrf_lane u_lane0 (
