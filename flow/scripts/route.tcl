@@ -17,6 +17,9 @@ if {$route_step eq "detail"} {
   open_stage $build_dir/4_cts.odb
 }
 set_propagated_clock [all_clocks]
+if {[info exists detail_padding]} {
+  set_placement_padding -global -left $detail_padding -right $detail_padding
+}
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \
   -clock $min_clock_routing_layer-$max_routing_layer
 foreach {layer adjustment} $routing_adjustments {

@@ -12,6 +12,7 @@ set macro_grid_layers {M4 M5}
 # placement
 set place_density 0.68
 set timing_driven 1
+set detail_padding 1
 set routability_driven 1
 set max_routing_layer M5
 set min_routing_layer M2

@@ -11,6 +11,7 @@ set followpin_width 0.018
 # placement
 set place_density 0.7
 set timing_driven 1
+set detail_padding 1
 set routability_driven 1
 set max_routing_layer M5
 set min_routing_layer M2
