@@ -17,16 +17,19 @@ build/%/5_1_global.odb: build/%/4_cts.odb $$(call ROUTE_FILES,$$*)
 	$(STAGE) --name $*-global_route --inputs $^ --outputs $@ --log build/$*/logs/5_1_global.log -- \
 	  env LEVEL=$* ROUTE_STEP=global $(OPENROAD) flow/scripts/route.tcl
 
-# ROUTE_ITERATIONS ends the detailed router early, for a database to read the markers in.
+# ROUTE_ITERATIONS ends the detailed router early. The database is then written with its
+# violations and the later stages run on it, to try them out, but the stage gets no stamp,
+# so the next run routes it again. Sign-off's DRC judges what is left.
 ROUTE_ITERATIONS ?=
 build/%/5_route.odb: build/%/5_1_global.odb $$(call ROUTE_FILES,$$*)
 	$(STAGE) --name $*-detail_route --inputs $^ --outputs $@ --log build/$*/logs/5_route.log -- \
-	  env LEVEL=$* ROUTE_STEP=detail ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) $(OPENROAD) flow/scripts/route.tcl
+	  env LEVEL=$* ROUTE_STEP=detail ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) $(OPENROAD) flow/scripts/route.tcl \
+	  $(if $(ROUTE_ITERATIONS),|| test -f $@)
 
 # timing repair on the routed wires
 build/%/6_1_eco.odb: build/%/5_route.odb flow/scripts/eco.tcl $$(call FLOW_COMMON,$$*) $$(call SDC_FILES,$$*)
 	$(STAGE) --name $*-eco --inputs $^ --outputs $@ --log build/$*/logs/6_1_eco.log -- \
-	  env LEVEL=$* $(OPENROAD) flow/scripts/eco.tcl
+	  env LEVEL=$* ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) $(OPENROAD) flow/scripts/eco.tcl
 
 # A pattern rule with several targets makes all of them in one run.
 build/%/6_final.odb build/%/6_final.def build/%/6_final.v build/%/6_final.gds build/%/6_final.spef: build/%/6_1_eco.odb flow/scripts/final.tcl flow/scripts/layout_picture.py $$(call FLOW_COMMON,$$*) $$(call SDC_FILES,$$*)

@@ -111,7 +111,14 @@ if {$setup_before < 0 || $hold_before < $eco_hold_margin} {
   global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
   set drc_report $report_dir/eco_drc.rpt
   file delete -force $drc_report
-  detailed_route -output_drc $drc_report -verbose 1
+  # A database routed with an iteration cap keeps its violations, so the ECO's route stops
+  # at the same cap and leaves the rest to sign-off's DRC.
+  set route_args {}
+  set capped [expr {[info exists ::env(ROUTE_ITERATIONS)] && $::env(ROUTE_ITERATIONS) ne ""}]
+  if {$capped} {
+    set route_args [list -droute_end_iter $::env(ROUTE_ITERATIONS)]
+  }
+  detailed_route -output_drc $drc_report -verbose 1 {*}$route_args
   set violations 0
   if {[file exists $drc_report]} {
     set handle [open $drc_report]
@@ -119,7 +126,7 @@ if {$setup_before < 0 || $hold_before < $eco_hold_margin} {
     close $handle
   }
   puts "detailed routing after the repair ends with $violations violations"
-  if {$violations} {
+  if {$violations && !$capped} {
     error "routing after the repair left $violations violations, see $drc_report"
   }
   save_stage 6_1_eco
