@@ -38,6 +38,7 @@ foreach {layer adjustment} $routing_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 set block [ord::get_db_block]
+file delete -force $report_dir/eco_drc.rpt
 read_extracted $build_dir/5_route.odb eco_before
 
 # judge the routed timing

@@ -99,9 +99,13 @@ foreach corner $corners {
 
 # count the router's markers, cells and areas
 set violations 0
-set handle [open $report_dir/route_drc.rpt]
-set violations [regexp -all -line {^violation type} [read $handle]]
-close $handle
+foreach name {route_drc.rpt eco_drc.rpt} {
+  if {[file exists $report_dir/$name]} {
+    set handle [open $report_dir/$name]
+    set violations [regexp -all -line {^violation type} [read $handle]]
+    close $handle
+  }
+}
 set square [expr {double([$block getDbUnitsPerMicron]) ** 2}]
 set cells 0
 set std_area 0.0
