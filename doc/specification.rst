@@ -52,12 +52,16 @@ Two cases of the second review of the plan changed the architecture. Both are in
 The issue bundle and the debug port follow from these: ``iss_kind`` has four codes, and
 ``iss_hold`` never rejects an issue.
 
-Three later changes came from the layout runs (run R11):
+Four later changes came from the layout runs (run R11):
 
 * A debug mask access waits for a cycle with no result grant in the result entry register, of
   any kind, in place of one with no compare result. The compare flag came from the slot table
   through the result slot, and that lookup left the C1 selects into the mask partition
   (``c1_kind`` and the rest) 190 ps over their budget after the top's first clock tree.
+* A debug vector access compares its register with every slot's destination and then selects
+  the registered slot's match, in place of comparing after the slot lookup, and the mask target
+  is decoded as the fields are copied. The lookup first had left the debug write strobes into
+  the lanes 137 ps late after the top's clock tree. The rule itself is unchanged.
 * The mask write port's register and data select on the registered result grant in place of
   the debug write. The two agree whenever ``mw_valid`` is 1, because a debug write is made only
   without a grant, and the debug write's decode had left the 64 data bits 46 ps short of the

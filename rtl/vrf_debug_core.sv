@@ -18,13 +18,11 @@ module vrf_debug_core
 
   input  logic                       c1_busy,
   input  logic                       c2_busy,
-  input  logic                       r1_vector,
-  input  logic [6:0]                 r1_tag,
   input  logic                       r1_granted,
   input  logic [BYPASS_DEPTH-1:0]    exec_valid,
   input  logic [7*BYPASS_DEPTH-1:0]  exec_tags,
-  input  logic                       l1_valid,
-  input  logic [6:0]                 l1_tag,
+  input  logic                       r1_holds_access,
+  input  logic                       l1_holds_access,
   input  logic [BYPASS_DEPTH-1:0]    load_valid,
   input  logic [7*BYPASS_DEPTH-1:0]  load_tags,
   input  logic [31:0]                error_value,
@@ -58,6 +56,7 @@ module vrf_debug_core
   logic field_clk;
   logic access_write;
   logic [10:0] access_addr;
+  logic access_mask;
   logic [2:0] read_stage_q;
 
   logic vector_target;
@@ -107,6 +106,7 @@ module vrf_debug_core
   always_ff @(posedge field_clk) begin
     access_write <= side_write;
     access_addr <= side_addr;
+    access_mask <= side_addr[10] & (side_addr[9:3] < 7'(MREGS));
     access_wdata <= side_wdata;
   end
 
@@ -115,8 +115,9 @@ module vrf_debug_core
 
   // sort the target
   assign vector_target = ~access_addr[10];
-  assign mask_target = access_addr[10] & (access_register < 7'(MREGS));
-  assign other_target = access_addr[10] & ~mask_target;
+  // The mask target is decoded as the fields are copied, to keep the compare out of the C1 selects.
+  assign mask_target = access_mask;
+  assign other_target = access_addr[10] & ~access_mask;
 
   // find the register in the write pipelines
   for (genvar k = 0; k < BYPASS_DEPTH; k++) begin : g_holds
@@ -124,8 +125,8 @@ module vrf_debug_core
     assign load_holds[k] = load_valid[k] & (load_tags[7*k +: 7] == access_register);
   end
 
-  assign exec_stage_holds = r1_vector & (r1_tag == access_register);
-  assign load_stage_holds = l1_valid & (l1_tag == access_register);
+  assign exec_stage_holds = r1_holds_access;
+  assign load_stage_holds = l1_holds_access;
 
   // a read waits out every write up to the entry that writes the bank on its read edge
   assign even_read_blocked = exec_stage_holds | (|exec_holds[WRITE_ENTRY:0]);

@@ -56,6 +56,8 @@ module vrf_issue
   output logic [6:0]       r1_tag,
   output logic             l1_valid,
   output logic [6:0]       l1_tag,
+  output logic             r1_holds_access,
+  output logic             l1_holds_access,
 
   output logic             c2_valid,
   output logic             c2_bundle,
@@ -99,6 +101,8 @@ module vrf_issue
   logic [6:0] load_slot_dst [LOAD_SLOTS];
   logic [LOAD_SLOTS-1:0] load_slot_set;
   logic [LOAD_SLOTS-1:0] load_slot_clear;
+  logic [SLOTS-1:0] slot_holds_access;
+  logic [LOAD_SLOTS-1:0] load_slot_holds_access;
 
   logic c1_bundle_kind;
   logic c1_vector_kind;
@@ -167,6 +171,20 @@ module vrf_issue
   assign r1_tag = slot_dst[res_slot_q];
   assign l1_valid = ld_valid_q & load_slot_valid_q[ld_slot_q];
   assign l1_tag = load_slot_dst[ld_slot_q];
+
+  // match the debug register against every slot, then select by the registered slot
+  // Comparing after the slot lookup left the debug write strobes into the lanes 137 ps late
+  // after the top's clock tree. This order gives the same result with one bit to select.
+  for (genvar s = 0; s < SLOTS; s++) begin : g_access_match
+    assign slot_holds_access[s] = slot_valid_q[s] & ~slot_mask[s] & (slot_dst[s] == inject_register);
+  end
+
+  for (genvar s = 0; s < LOAD_SLOTS; s++) begin : g_load_access_match
+    assign load_slot_holds_access[s] = load_slot_valid_q[s] & (load_slot_dst[s] == inject_register);
+  end
+
+  assign r1_holds_access = (res_grant_q[0] ^ res_grant_q[1]) & slot_holds_access[res_slot_q];
+  assign l1_holds_access = ld_valid_q & load_slot_holds_access[ld_slot_q];
 
   // clear the slots of the registered result and load
   for (genvar s = 0; s < SLOTS; s++) begin : g_clear

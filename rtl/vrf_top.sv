@@ -95,6 +95,8 @@ module vrf_top
   logic [6:0] r1_tag;
   logic l1_valid;
   logic [6:0] l1_tag;
+  logic r1_holds_access;
+  logic l1_holds_access;
   logic c2_valid;
   logic c2_bundle;
   logic c2_load;
@@ -243,6 +245,8 @@ module vrf_top
     .r1_tag(r1_tag),
     .l1_valid(l1_valid),
     .l1_tag(l1_tag),
+    .r1_holds_access(r1_holds_access),
+    .l1_holds_access(l1_holds_access),
     .c2_valid(c2_valid),
     .c2_bundle(c2_bundle),
     .c2_load(c2_load),
@@ -336,13 +340,11 @@ module vrf_top
     .core_rdata(core_rdata),
     .c1_busy(c1_busy),
     .c2_busy(c2_valid),
-    .r1_vector(r1_vector),
-    .r1_tag(r1_tag),
     .r1_granted(r1_granted),
     .exec_valid(exec_valid),
     .exec_tags(exec_tags),
-    .l1_valid(l1_valid),
-    .l1_tag(l1_tag),
+    .r1_holds_access(r1_holds_access),
+    .l1_holds_access(l1_holds_access),
     .load_valid(load_valid_entries),
     .load_tags(load_tags),
     .error_value(error_value),
