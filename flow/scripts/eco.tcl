@@ -50,8 +50,14 @@ report_checks -path_delay min -scenes ff -group_path_count 5 -format full_clock_
 report_checks -path_delay max -scenes ss -group_path_count 5 -format full_clock_expanded \
   -fields {slew cap input_pins fanout} -digits 1 > $report_dir/eco_setup_ss_before.rpt
 
+# A database routed with an iteration cap still has open nets, which the incremental global
+# router can't rebuild (RSZ-0074 in the mask), so it is kept as it is, without repair.
+set capped [expr {[info exists ::env(ROUTE_ITERATIONS)] && $::env(ROUTE_ITERATIONS) ne ""}]
+if {$capped} {
+  puts "routed with an iteration cap: no repair"
+}
 set repaired 0
-if {$setup_before < 0 || $hold_before < $eco_hold_margin} {
+if {!$capped && ($setup_before < 0 || $hold_before < $eco_hold_margin)} {
   # keep every cell where it is
   set places {}
   foreach inst [$block getInsts] {
@@ -112,14 +118,7 @@ if {$setup_before < 0 || $hold_before < $eco_hold_margin} {
   global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
   set drc_report $report_dir/eco_drc.rpt
   file delete -force $drc_report
-  # A database routed with an iteration cap keeps its violations, so the ECO's route stops
-  # at the same cap and leaves the rest to sign-off's DRC.
-  set route_args {}
-  set capped [expr {[info exists ::env(ROUTE_ITERATIONS)] && $::env(ROUTE_ITERATIONS) ne ""}]
-  if {$capped} {
-    set route_args [list -droute_end_iter $::env(ROUTE_ITERATIONS)]
-  }
-  detailed_route -output_drc $drc_report -verbose 1 {*}$route_args
+  detailed_route -output_drc $drc_report -verbose 1
   set violations 0
   if {[file exists $drc_report]} {
     set handle [open $drc_report]
@@ -127,7 +126,7 @@ if {$setup_before < 0 || $hold_before < $eco_hold_margin} {
     close $handle
   }
   puts "detailed routing after the repair ends with $violations violations"
-  if {$violations && !$capped} {
+  if {$violations} {
     error "routing after the repair left $violations violations, see $drc_report"
   }
   save_stage 6_1_eco
