@@ -1,14 +1,21 @@
 # Farandole-VRF own checks and flat timing
 
-.PHONY: checks checks-test checks-placed flat-timing flat-timing-placed
+.PHONY: checks checks-test checks-partitions checks-placed checks-cts checks-trial flat-timing
 .PHONY: check-slvt check-scan check-utilization check-channels check-clock-slew check-clock-boundary check-ir
-.PHONY: check-placed-netlists check-placed-slvt check-placed-scan check-placed-utilization check-placed-channels
+.PHONY: check-partition-slvt check-partition-scan check-partition-utilization check-partition-clock-slew
+.PHONY: check-trial-netlists check-trial-slvt check-trial-scan check-trial-utilization check-trial-channels
+.PHONY: check-trial-clock-slew check-trial-clock-boundary flat-timing-trial
 
 CHECKS = flow/checks
 CHECKS_WORK ?= build/checks
 CHECKS_SIGNOFF ?= build/signoff
-CHECKS_JOBS ?= 2
+CHECKS_JOBS ?= 1
 LEVEL_NETLISTS = build/vrf_top/6_final.v build/vrf_lane/6_final.v build/vrf_mask/6_final.v
+PARTITION_LEVELS = vrf_lane vrf_mask
+
+# Netlists and parasitics of the sta checks. The sign-off runs extract each corner. Give
+# LAYOUT_SOURCE="--flow-dir build" to use the flow's own extraction before they exist.
+LAYOUT_SOURCE ?= --signoff-dir $(CHECKS_SIGNOFF)
 
 # Run every listed target to the end, then fail once if any of them failed.
 define run_all
@@ -19,6 +26,15 @@ for target in $(1); do \
 done; \
 if [ -n "$$failed" ]; then echo "FAIL $@:$$failed"; exit 1; fi; \
 echo "PASS $@"
+endef
+
+# Run a command once for each level, named level in the shell, and fail if any run failed.
+define each_level
+@failed=0; \
+for level in $(1); do \
+  $(2) || failed=1; \
+done; \
+exit $$failed
 endef
 
 checks-test:
@@ -39,63 +55,90 @@ check-scan:
 	exit $$failed
 
 check-utilization:
-	@failed=0; \
-	for level in $(LEVELS); do \
-	  $(OPENROAD) -python $(CHECKS)/utilization.py $$level build/$$level/6_final.odb || failed=1; \
-	done; \
-	exit $$failed
+	$(call each_level,$(LEVELS),$(OPENROAD) -python $(CHECKS)/utilization.py $$level build/$$level/6_final.odb)
 
 check-channels:
 	$(OPENROAD) -python $(CHECKS)/channels.py build/vrf_top/6_final.odb
 
 check-clock-slew:
-	$(PYTHON) $(CHECKS)/clock_slew.py --signoff-dir $(CHECKS_SIGNOFF) --out $(CHECKS_WORK)/clock_slew --jobs $(CHECKS_JOBS)
+	$(PYTHON) $(CHECKS)/clock_slew.py $(LAYOUT_SOURCE) --out $(CHECKS_WORK)/clock_slew --jobs $(CHECKS_JOBS)
 
 check-clock-boundary:
-	$(PYTHON) $(CHECKS)/clock_boundary.py --signoff-dir $(CHECKS_SIGNOFF) --out $(CHECKS_WORK)/clock_boundary --jobs $(CHECKS_JOBS)
+	$(PYTHON) $(CHECKS)/clock_boundary.py $(LAYOUT_SOURCE) --out $(CHECKS_WORK)/clock_boundary --jobs $(CHECKS_JOBS)
 
 check-ir:
 	$(PYTHON) $(CHECKS)/ir_share.py --signoff-dir $(CHECKS_SIGNOFF)
 
 flat-timing:
-	$(PYTHON) $(CHECKS)/flat_timing.py --signoff-dir $(CHECKS_SIGNOFF) --out $(CHECKS_WORK)/flat_timing --jobs $(CHECKS_JOBS)
+	$(PYTHON) $(CHECKS)/flat_timing.py $(LAYOUT_SOURCE) --out $(CHECKS_WORK)/flat_timing --jobs $(CHECKS_JOBS) --threads $(THREADS)
 
-# Placed databases, for the record. Clock slew, clock boundary and IR drop need a clock tree,
-# parasitics or a sign-off run, so they are left out here.
-PLACED_WORK = $(CHECKS_WORK)/placed
-PLACED_NETLISTS = $(PLACED_WORK)/vrf_top.v $(PLACED_WORK)/vrf_lane.v $(PLACED_WORK)/vrf_mask.v
+# Routed partitions, each on its own, before the top is routed. The clock slew takes the
+# flow's extraction.
+checks-partitions:
+	$(call run_all,check-partition-slvt check-partition-scan check-partition-utilization check-partition-clock-slew)
+
+check-partition-slvt:
+	$(call each_level,$(PARTITION_LEVELS),$(PYTHON) $(CHECKS)/slvt_share.py --top $$level build/$$level/6_final.v)
+
+check-partition-scan:
+	$(call each_level,$(PARTITION_LEVELS),$(PYTHON) $(CHECKS)/scan_chains.py --top $$level build/$$level/6_final.v)
+
+check-partition-utilization:
+	$(call each_level,$(PARTITION_LEVELS),$(OPENROAD) -python $(CHECKS)/utilization.py $$level build/$$level/6_final.odb)
+
+check-partition-clock-slew:
+	$(PYTHON) $(CHECKS)/clock_slew.py --flow-dir build --levels $(PARTITION_LEVELS) --out $(CHECKS_WORK)/partitions/clock_slew --jobs $(CHECKS_JOBS)
+
+# Earlier databases, for the record: netlists without parasitics, written from TRIAL_STAGE of
+# every level. Clock slew and boundary skew need a clock tree, so the placed trial leaves them out.
+TRIAL_STAGE ?= 3_place
+TRIAL_CLOCKS ?= ideal
+TRIAL_WORK = $(CHECKS_WORK)/$(TRIAL_STAGE)
+TRIAL_NETLISTS = $(TRIAL_WORK)/vrf_top.v $(TRIAL_WORK)/vrf_lane.v $(TRIAL_WORK)/vrf_mask.v
+TRIAL_CHECKS = check-trial-netlists check-trial-slvt check-trial-scan check-trial-utilization check-trial-channels
+ifeq ($(TRIAL_CLOCKS),propagated)
+TRIAL_CHECKS += check-trial-clock-slew check-trial-clock-boundary
+endif
 
 checks-placed:
-	$(call run_all,check-placed-netlists check-placed-slvt check-placed-scan check-placed-utilization check-placed-channels flat-timing-placed)
+	@$(MAKE) --no-print-directory checks-trial TRIAL_STAGE=3_place TRIAL_CLOCKS=ideal
 
-check-placed-netlists:
-	@mkdir -p $(PLACED_WORK)
+checks-cts:
+	@$(MAKE) --no-print-directory checks-trial TRIAL_STAGE=4_cts TRIAL_CLOCKS=propagated
+
+checks-trial:
+	$(call run_all,$(TRIAL_CHECKS) flat-timing-trial)
+
+check-trial-netlists:
+	@mkdir -p $(TRIAL_WORK)
 	@failed=0; \
 	for level in $(LEVELS); do \
-	  echo "writing $(PLACED_WORK)/$$level.v"; \
-	  env DATABASE=build/$$level/3_place.odb NETLIST=$(PLACED_WORK)/$$level.v $(OPENROAD) $(CHECKS)/write_netlist.tcl > $(PLACED_WORK)/$$level.log 2>&1 || { rm -f $(PLACED_WORK)/$$level.v; echo "FAIL $$level netlist, see $(PLACED_WORK)/$$level.log"; failed=1; }; \
+	  echo "writing $(TRIAL_WORK)/$$level.v"; \
+	  env DATABASE=build/$$level/$(TRIAL_STAGE).odb NETLIST=$(TRIAL_WORK)/$$level.v $(OPENROAD) $(CHECKS)/write_netlist.tcl > $(TRIAL_WORK)/$$level.log 2>&1 || { rm -f $(TRIAL_WORK)/$$level.v; echo "FAIL $$level netlist, see $(TRIAL_WORK)/$$level.log"; failed=1; }; \
 	done; \
 	exit $$failed
 
-check-placed-slvt:
-	$(PYTHON) $(CHECKS)/slvt_share.py --top vrf_top $(PLACED_NETLISTS)
+check-trial-slvt:
+	$(PYTHON) $(CHECKS)/slvt_share.py --top vrf_top $(TRIAL_NETLISTS)
 
-check-placed-scan:
+check-trial-scan:
 	@failed=0; \
-	$(PYTHON) $(CHECKS)/scan_chains.py --top vrf_lane $(PLACED_WORK)/vrf_lane.v || failed=1; \
-	$(PYTHON) $(CHECKS)/scan_chains.py --top vrf_mask $(PLACED_WORK)/vrf_mask.v || failed=1; \
-	$(PYTHON) $(CHECKS)/scan_chains.py --top vrf_top $(PLACED_NETLISTS) || failed=1; \
+	$(PYTHON) $(CHECKS)/scan_chains.py --top vrf_lane $(TRIAL_WORK)/vrf_lane.v || failed=1; \
+	$(PYTHON) $(CHECKS)/scan_chains.py --top vrf_mask $(TRIAL_WORK)/vrf_mask.v || failed=1; \
+	$(PYTHON) $(CHECKS)/scan_chains.py --top vrf_top $(TRIAL_NETLISTS) || failed=1; \
 	exit $$failed
 
-check-placed-utilization:
-	@failed=0; \
-	for level in $(LEVELS); do \
-	  $(OPENROAD) -python $(CHECKS)/utilization.py $$level build/$$level/3_place.odb || failed=1; \
-	done; \
-	exit $$failed
+check-trial-utilization:
+	$(call each_level,$(LEVELS),$(OPENROAD) -python $(CHECKS)/utilization.py $$level build/$$level/$(TRIAL_STAGE).odb)
 
-check-placed-channels:
-	$(OPENROAD) -python $(CHECKS)/channels.py build/vrf_top/3_place.odb
+check-trial-channels:
+	$(OPENROAD) -python $(CHECKS)/channels.py build/vrf_top/$(TRIAL_STAGE).odb
 
-flat-timing-placed:
-	$(PYTHON) $(CHECKS)/flat_timing.py --placed $(PLACED_WORK) --out $(PLACED_WORK)/flat_timing --jobs $(CHECKS_JOBS)
+check-trial-clock-slew:
+	$(PYTHON) $(CHECKS)/clock_slew.py --netlists $(TRIAL_WORK) --clocks $(TRIAL_CLOCKS) --out $(TRIAL_WORK)/clock_slew --jobs $(CHECKS_JOBS)
+
+check-trial-clock-boundary:
+	$(PYTHON) $(CHECKS)/clock_boundary.py --netlists $(TRIAL_WORK) --clocks $(TRIAL_CLOCKS) --out $(TRIAL_WORK)/clock_boundary --jobs $(CHECKS_JOBS)
+
+flat-timing-trial:
+	$(PYTHON) $(CHECKS)/flat_timing.py --netlists $(TRIAL_WORK) --clocks $(TRIAL_CLOCKS) --out $(TRIAL_WORK)/flat_timing --jobs $(CHECKS_JOBS) --threads $(THREADS)

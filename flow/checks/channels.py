@@ -5,8 +5,6 @@ import argparse
 import os
 import sys
 
-import odb
-
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import common
 
@@ -17,15 +15,7 @@ def main(check):
     arguments = parser.parse_args()
     limit = common.load_plan()["levels"]["vrf_top"]["channel_max"]
 
-    # open the database
-    db = odb.dbDatabase.create()
-    common.need_file(arguments.database)
-    check.note(f"reading {arguments.database}")
-    if odb.read_db(db, arguments.database) is None:
-        raise common.CannotRun(f"cannot read {arguments.database}")
-    block = db.getChip().getBlock() if db.getChip() else None
-    if block is None:
-        raise common.CannotRun(f"{arguments.database} holds no design")
+    block = common.open_block(arguments.database)
     per_micron = block.getDbUnitsPerMicron()
 
     # find the partitions, west to east

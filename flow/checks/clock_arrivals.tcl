@@ -2,24 +2,23 @@
 
 source [file join [file dirname [info script]] session.tcl]
 set level $::env(CHECK_LEVEL)
-set corner $::env(CHECK_CORNER)
 set clock $::env(CHECK_CLOCK)
-puts "clock arrivals: $level, clock $clock, corner $corner"
+puts "clock arrivals: $level, clock $clock, corner $::env(CHECK_CORNER)"
 
-# one corner of the level in its functional mode
-read_corner_libraries $corner $::env(CHECK_VIEWS)
-read_level $::env(CHECK_NETLISTS) $level [split $::env(CHECK_SPEF) ";"]
-read_mode_constraints $::env(CHECK_SDC) $::env(CHECK_CLOCKS)
+# one corner of the level in its main mode
+open_check_session $level
+require_annotation $::env(CHECK_TABLE).parasitics
 
-# The arrival is the one that sign-off's helper gives, midway between early and late.
-set table [open $::env(CHECK_TABLE) w]
-puts $table "# kind pin arrival_ps master"
-set latencies [::clock_arrival::latencies]
+# Take the arrivals from sign-off's ::clock_arrival procedures, which the SDC has sourced.
+# Macros and partitions are left out, as sign-off leaves them out of a level's latency.
+set latencies [::clock_arrival::latencies {fakeregfile_64x64 vrf_lane vrf_mask}]
 if {![dict exists $latencies $clock]} {
   error "no register is clocked by $clock"
 }
 
 # write the registers
+set table [open $::env(CHECK_TABLE) w]
+puts $table "# kind pin arrival_ps master"
 set registers 0
 dict for {pin corners} [dict get $latencies $clock] {
   set master [get_property [get_cells -of_objects $pin] ref_name]
@@ -27,7 +26,7 @@ dict for {pin corners} [dict get $latencies $clock] {
   incr registers
 }
 
-# write each partition's clock pin, and the clock port after its driving cell
+# write each partition's clock pin, and the clock port
 set blocks 0
 set pins {}
 foreach cell [get_cells -quiet -filter "ref_name == vrf_lane || ref_name == vrf_mask"] {

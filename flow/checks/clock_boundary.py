@@ -6,7 +6,6 @@ import concurrent.futures
 import os
 import re
 import statistics
-import subprocess
 
 import common
 
@@ -17,29 +16,19 @@ VIEW_INSERTION = re.compile(r'pin\("?clk"?\)\s*\{.*?timing_type\s*:\s*max_clock_
 
 
 def measure(arguments, level, corner):
-    """Run one sta session on a level's final netlist and return the table it wrote."""
-    folder = os.path.join(arguments.signoff_dir, level)
-    netlist = common.need_file(os.path.join(folder, "layout", "final.v"))
-    spef = common.need_file(os.path.join(folder, "parasitics", f"{corner.upper()}.spef"))
-    views, sdc = [], f"flow/sdc/{level}.views.sdc"
+    """Run one sta session on a level and return the table it wrote."""
+    netlist, spef = common.layout_files(arguments, level, corner)
+    views, sdc_files = [], [f"flow/sdc/{level}.views.sdc"]
     if level == TOP:
         views = [common.need_file(view_path(arguments, part, corner)) for part in PARTITIONS]
-        sdc = f"flow/sdc/{TOP}.func.sdc"
+        sdc_files = common.signoff_modes(f"signoff/{TOP}.toml")[0][1]
     os.makedirs(arguments.out, exist_ok=True)
     table = os.path.join(arguments.out, f"{level}_{corner}.txt")
-    log = os.path.join(arguments.out, f"{level}_{corner}.log")
-    environment = dict(os.environ, CHECK_LEVEL=level, CHECK_CORNER=corner, CHECK_CLOCK="clk", CHECK_TABLE=table,
-                       CHECK_NETLISTS=netlist, CHECK_SPEF=f"- {spef}", CHECK_VIEWS=" ".join(views), CHECK_SDC=sdc,
-                       CHECK_CLOCKS="propagated", CHECK_LIBRARY_DIR=os.path.join(arguments.out, f"{level}_{corner}"))
-    print(f"  {level} {corner}: sta running, log {log}", flush=True)
-    with open(log, "w") as handle:
-        result = subprocess.run(["sta", "-no_init", "-no_splash", "-threads", "1", "-exit",
-                                 os.path.join(common.ROOT, "flow/checks/clock_arrivals.tcl")],
-                                cwd=common.ROOT, env=environment, stdout=handle, stderr=subprocess.STDOUT)
-    with open(log) as handle:
-        errors = [line.strip() for line in handle if line.startswith("Error")]
-    if result.returncode or errors:
-        raise common.CannotRun(f"sta stopped on {level} {corner} (exit {result.returncode}): {errors[:2]}")
+    environment = common.session_environment(corner, [netlist], [("-", spef)] if spef else [], views, sdc_files,
+                                             common.clocks(arguments), os.path.join(arguments.out, f"{level}_{corner}"),
+                                             level=level, clock="clk", table=table)
+    print(f"  {level} {corner}", flush=True)
+    common.run_sta("clock_arrivals.tcl", environment, os.path.join(arguments.out, f"{level}_{corner}.log"))
     return table
 
 
@@ -115,9 +104,8 @@ def judge_corner(check, arguments, corner, tables, bar):
 
 def main(check):
     parser = argparse.ArgumentParser(description=__doc__)
-    source = parser.add_mutually_exclusive_group(required=True)
-    source.add_argument("--signoff-dir", help="folder of the levels' whole sign-off runs")
-    source.add_argument("--tables-dir", help="folder of tables LEVEL_CORNER.txt written before, judged again")
+    sources = common.add_layout_sources(parser)
+    sources.add_argument("--tables-dir", help="folder of tables LEVEL_CORNER.txt written before, judged again")
     parser.add_argument("--views", default="build/{level}/abstract/{level}_{corner}.lib",
                         help="partition timing views, with {level} and {corner}")
     parser.add_argument("--out", default="build/checks/clock_boundary")

@@ -5,7 +5,6 @@ import argparse
 import collections
 import concurrent.futures
 import os
-import subprocess
 
 import common
 
@@ -13,29 +12,20 @@ LEVELS = ("vrf_lane", "vrf_mask", "vrf_top")
 PARTITIONS = ("vrf_lane", "vrf_mask")
 
 
-def measure(arguments, level, mode, corner):
+def measure(arguments, level, mode, sdc_files, corner):
     """Run one sta session and return the table it wrote."""
-    folder = os.path.join(arguments.signoff_dir, level)
-    netlist = common.need_file(os.path.join(folder, "layout", "final.v"))
-    spef = common.need_file(os.path.join(folder, "parasitics", f"{corner.upper()}.spef"))
+    netlist, spef = common.layout_files(arguments, level, corner)
     views = []
     if level == "vrf_top":
         views = [common.need_file(common.repository_path(f"build/{part}/abstract/{part}_{corner}.lib")) for part in PARTITIONS]
     os.makedirs(arguments.out, exist_ok=True)
-    table = os.path.join(arguments.out, f"{level}_{mode}_{corner}.txt")
-    log = os.path.join(arguments.out, f"{level}_{mode}_{corner}.log")
-    environment = dict(os.environ, CHECK_LEVEL=level, CHECK_MODE=mode, CHECK_CORNER=corner, CHECK_TABLE=table,
-                       CHECK_NETLISTS=netlist, CHECK_SPEF=f"- {spef}", CHECK_VIEWS=" ".join(views),
-                       CHECK_CLOCKS="propagated", CHECK_LIBRARY_DIR=os.path.join(arguments.out, f"{level}_{mode}_{corner}"))
-    print(f"  {level} {mode} {corner}: sta running, log {log}", flush=True)
-    with open(log, "w") as handle:
-        result = subprocess.run(["sta", "-no_init", "-no_splash", "-threads", "1", "-exit",
-                                 os.path.join(common.ROOT, "flow/checks/clock_slew.tcl")],
-                                cwd=common.ROOT, env=environment, stdout=handle, stderr=subprocess.STDOUT)
-    with open(log) as handle:
-        errors = [line.strip() for line in handle if line.startswith("Error")]
-    if result.returncode or errors:
-        raise common.CannotRun(f"sta stopped on {level} {mode} {corner} (exit {result.returncode}): {errors[:2]}")
+    name = f"{level}_{mode}_{corner}"
+    table = os.path.join(arguments.out, f"{name}.txt")
+    environment = common.session_environment(corner, [netlist], [("-", spef)] if spef else [], views, sdc_files,
+                                             common.clocks(arguments), os.path.join(arguments.out, name),
+                                             level=level, mode=mode, table=table)
+    print(f"  {level} {mode} {corner}", flush=True)
+    common.run_sta("clock_slew.tcl", environment, os.path.join(arguments.out, f"{name}.log"))
     return table
 
 
@@ -59,9 +49,9 @@ def read_table(path):
 
 def main(check):
     parser = argparse.ArgumentParser(description=__doc__)
-    source = parser.add_mutually_exclusive_group(required=True)
-    source.add_argument("--signoff-dir", help="folder of the levels' whole sign-off runs")
-    source.add_argument("--tables", nargs="+", help="tables written before, judged again")
+    sources = common.add_layout_sources(parser)
+    sources.add_argument("--tables", nargs="+", help="tables written before, judged again")
+    parser.add_argument("--levels", nargs="+", default=LEVELS)
     parser.add_argument("--out", default="build/checks/clock_slew")
     parser.add_argument("--jobs", type=int, default=2)
     arguments = parser.parse_args()
@@ -70,7 +60,8 @@ def main(check):
     # measure every level, mode and corner, or read the tables given
     tables = arguments.tables
     if not tables:
-        runs = [(level, mode, corner) for level in LEVELS for mode in targets["modes"] for corner in targets["corners"]]
+        runs = [(level, mode, sdc_files, corner) for level in arguments.levels
+                for mode, sdc_files in common.signoff_modes(f"signoff/{level}.toml") for corner in targets["corners"]]
         with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
             tables = list(pool.map(lambda run: measure(arguments, *run), runs))
     slews = {}

@@ -2,14 +2,11 @@
 
 source [file join [file dirname [info script]] session.tcl]
 set level $::env(CHECK_LEVEL)
-set mode $::env(CHECK_MODE)
-set corner $::env(CHECK_CORNER)
-puts "clock slew: $level, mode $mode, corner $corner"
+puts "clock slew: $level, mode $::env(CHECK_MODE), corner $::env(CHECK_CORNER)"
 
 # one corner of one level, with its own constraints
-read_corner_libraries $corner $::env(CHECK_VIEWS)
-read_level $::env(CHECK_NETLISTS) $level [split $::env(CHECK_SPEF) ";"]
-read_mode_constraints flow/sdc/$level.$mode.sdc $::env(CHECK_CLOCKS)
+open_check_session $level
+require_annotation $::env(CHECK_TABLE).parasitics
 report_checks -path_delay max -group_path_count 1 > /dev/null
 
 # write the worse edge of every pin on a clock net
@@ -21,7 +18,7 @@ foreach pin [get_pins -hierarchical *] {
     continue
   }
   set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-  puts $table "$level $mode $corner [get_full_name $pin] [format %.2f $slew]"
+  puts $table "$level $::env(CHECK_MODE) $::env(CHECK_CORNER) [get_full_name $pin] [format %.2f $slew]"
   incr count
 }
 close $table

@@ -3,6 +3,7 @@
 import json
 import os
 import re
+import subprocess
 import sys
 import tomllib
 
@@ -73,6 +74,101 @@ def load_targets(path=None):
 def level_limits(level):
     with open(repository_path(f"signoff/{level}.limits.toml"), "rb") as handle:
         return tomllib.load(handle)
+
+
+def signoff_modes(config):
+    """[(name, [SDC files])] of a sign-off configuration's [[mode]] entries, the main mode first."""
+    with open(repository_path(config), "rb") as handle:
+        entries = tomllib.load(handle).get("mode", [])
+    if not entries:
+        raise CannotRun(f"{config} names no [[mode]]")
+    modes = []
+    for entry in entries:
+        # Refuse a mode's vars or corners, which these sessions would not apply.
+        if set(entry) - {"name", "sdc"}:
+            raise CannotRun(f"{config} mode {entry.get('name')} sets {sorted(set(entry) - {'name', 'sdc'})}, "
+                            f"which the own checks do not pass on")
+        for sdc in entry["sdc"]:
+            need_file(repository_path(sdc))
+        modes.append((entry["name"], entry["sdc"]))
+    return modes
+
+
+def plan_partitions():
+    """{instance: level} of the partitions that the plan places in the top."""
+    return {entry["instance"]: entry["level"] for entry in load_plan()["partitions"]}
+
+
+def add_layout_sources(parser):
+    """The mutually exclusive options that say where the levels' netlists and parasitics lie."""
+    sources = parser.add_mutually_exclusive_group(required=True)
+    sources.add_argument("--signoff-dir", help="folder of the levels' whole sign-off runs, "
+                                               "LEVEL/layout/final.v and LEVEL/parasitics/CORNER.spef")
+    sources.add_argument("--flow-dir", help="folder of the levels' flow outputs, LEVEL/6_final.v and "
+                                            "LEVEL/6_final.spef, whose one extraction serves every corner")
+    sources.add_argument("--netlists", help="folder of netlists LEVEL.v without parasitics")
+    parser.add_argument("--clocks", choices=("ideal", "propagated"),
+                        help="default propagated, and ideal with --netlists, which may have no tree")
+    return sources
+
+
+def layout_files(arguments, level, corner):
+    """A level's netlist and its parasitics at a corner, or None without them."""
+    if arguments.signoff_dir:
+        folder = os.path.join(arguments.signoff_dir, level)
+        return (need_file(os.path.join(folder, "layout", "final.v")),
+                need_file(os.path.join(folder, "parasitics", f"{corner.upper()}.spef")))
+    if arguments.flow_dir:
+        folder = os.path.join(arguments.flow_dir, level)
+        return need_file(os.path.join(folder, "6_final.v")), need_file(os.path.join(folder, "6_final.spef"))
+    return need_file(os.path.join(arguments.netlists, f"{level}.v")), None
+
+
+def clocks(arguments):
+    return arguments.clocks or ("ideal" if arguments.netlists else "propagated")
+
+
+def session_environment(corner, netlists, spef, views, sdc_files, clock_mode, library_dir, **more):
+    """Environment of an sta session; spef is a list of (instance path or -, file)."""
+    environment = dict(CHECK_CORNER=corner, CHECK_NETLISTS=" ".join(netlists), CHECK_VIEWS=" ".join(views),
+                       CHECK_SPEF=";".join(f"{path} {file}" for path, file in spef), CHECK_SDC=" ".join(sdc_files),
+                       CHECK_CLOCKS=clock_mode, CHECK_LIBRARY_DIR=library_dir)
+    environment.update({f"CHECK_{name.upper()}": str(value) for name, value in more.items()})
+    return environment
+
+
+# Lines of an sta log that stop a check: errors, and the cells or nets that read_verilog,
+# link_design or read_spef could not find.
+STA_FAULT = re.compile(r"^Error|not found")
+
+
+def run_sta(script, environment, log, threads=1):
+    """Run one of the checks' sta scripts from the repository's root."""
+    print(f"  sta running {script}, log {log}", flush=True)
+    with open(log, "w") as handle:
+        result = subprocess.run(["sta", "-no_init", "-no_splash", "-threads", str(threads), "-exit",
+                                 os.path.join(ROOT, "flow", "checks", script)],
+                                cwd=ROOT, env=dict(os.environ, **environment), stdout=handle, stderr=subprocess.STDOUT)
+    with open(log) as handle:
+        faults = [line.strip() for line in handle if STA_FAULT.search(line)]
+    if result.returncode or faults:
+        raise CannotRun(f"sta failed (exit {result.returncode}): {faults[:2]}; see {log}")
+
+
+def open_block(path):
+    """The block of an OpenDB database."""
+    # Import odb here, since only openroad -python has it and the other checks share this file.
+    import odb
+
+    need_file(path)
+    print(f"  reading {path}", flush=True)
+    db = odb.dbDatabase.create()
+    if odb.read_db(db, path) is None:
+        raise CannotRun(f"cannot read {path}")
+    block = db.getChip().getBlock() if db.getChip() else None
+    if block is None:
+        raise CannotRun(f"{path} holds no design")
+    return block
 
 
 # structural Verilog, as write_verilog leaves it

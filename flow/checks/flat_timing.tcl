@@ -1,21 +1,24 @@
 # Flat timing across the levels
 
 source [file join [file dirname [info script]] session.tcl]
-set mode $::env(CHECK_MODE)
-set corner $::env(CHECK_CORNER)
 set report_dir $::env(CHECK_REPORT_DIR)
 file mkdir $report_dir
-puts "flat timing: mode $mode, corner $corner"
+puts "flat timing: mode $::env(CHECK_MODE), corner $::env(CHECK_CORNER)"
 
-# one corner, every level's netlist and parasitics
-read_corner_libraries $corner {}
-read_level $::env(CHECK_NETLISTS) vrf_top [split $::env(CHECK_SPEF) ";"]
-read_mode_constraints flow/sdc/vrf_top.$mode.sdc $::env(CHECK_CLOCKS)
+# one corner, every level's netlist and parasitics, one mode
+open_check_session vrf_top
 
 # The top's SDC has no macro. The lanes' register-file macros have only a typical view, so they
 # take the lanes' own 10% derate here as well.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_64x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_64x64]
+
+# count the drivers that the parasitics leave out
+set spef_files [llength [split $::env(CHECK_SPEF) ";"]]
+set gaps {-1 -1}
+if {$spef_files} {
+  set gaps [parasitic_gaps $report_dir/parasitics.rpt]
+}
 
 # count the unconstrained endpoints
 set unconstrained 0
@@ -24,12 +27,12 @@ foreach error [sta::check_timing_cmd 0 0 0 0 1 0 0] {
 }
 check_setup -unconstrained_endpoints -verbose > $report_dir/unconstrained.rpt
 
-# report the worst paths
+# report the worst paths and every missed endpoint
 set path_options {-group_path_count 10 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1}
 report_checks -path_delay max {*}$path_options > $report_dir/setup.rpt
 report_checks -path_delay min {*}$path_options > $report_dir/hold.rpt
-report_checks -path_delay max -format end -sort_by_slack -group_path_count 200 > $report_dir/setup_ends.rpt
-report_checks -path_delay min -format end -sort_by_slack -group_path_count 200 > $report_dir/hold_ends.rpt
+report_checks -path_delay max -format end -sort_by_slack -slack_max 0 -group_path_count 100000 > $report_dir/setup_misses.rpt
+report_checks -path_delay min -format end -sort_by_slack -slack_max 0 -group_path_count 100000 > $report_dir/hold_misses.rpt
 
 # write the figures in ps
 set figures [open $report_dir/figures.txt w]
@@ -40,7 +43,10 @@ foreach {name value} [list \
   hold_tns [format %.1f [sta::total_negative_slack -min]] \
   setup_violations [sta::endpoint_violation_count max] \
   hold_violations [sta::endpoint_violation_count min] \
-  unconstrained $unconstrained] {
+  unconstrained $unconstrained \
+  parasitics_files $spef_files \
+  unannotated_drivers [lindex $gaps 0] \
+  partially_annotated_drivers [lindex $gaps 1]] {
   puts $figures "$name $value"
   puts "figure $name $value"
 }

@@ -64,12 +64,49 @@ proc read_level {netlists top spef_entries} {
   }
 }
 
-# Read a mode's constraints. A netlist without a clock tree keeps its clocks ideal.
-proc read_mode_constraints {sdc_file clocks} {
+# Read a mode's constraints. A netlist without a clock tree keeps its clocks ideal. The SDCs
+# source sign-off's helper file, which defines the ::clock_arrival procedures.
+proc read_mode_constraints {sdc_files clocks} {
   set ::clock_tree_built [expr {$clocks eq "propagated"}]
-  puts "reading $sdc_file with $clocks clocks"
-  read_sdc $sdc_file
+  foreach sdc_file $sdc_files {
+    puts "reading $sdc_file with $clocks clocks"
+    read_sdc $sdc_file
+  }
   if {$::clock_tree_built} {
     set_propagated_clock [all_clocks]
+  }
+}
+
+# Open one corner of a design as the check's environment gives it.
+proc open_check_session {top} {
+  read_corner_libraries $::env(CHECK_CORNER) $::env(CHECK_VIEWS)
+  read_level $::env(CHECK_NETLISTS) $top [split $::env(CHECK_SPEF) ";"]
+  read_mode_constraints $::env(CHECK_SDC) $::env(CHECK_CLOCKS)
+}
+
+# Count the drivers whose nets the parasitics leave out, wholly or in part, and list them.
+proc parasitic_gaps {report} {
+  with_output_to_variable text {
+    report_parasitic_annotation -report_unannotated
+  }
+  set handle [open $report w]
+  puts -nonewline $handle $text
+  close $handle
+  if {![regexp {Found (\d+) unannotated drivers} $text -> missing]
+      || ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
+    error "report_parasitic_annotation gave no count, see $report"
+  }
+  puts "parasitics: $missing drivers unannotated, $partial partially"
+  return [list $missing $partial]
+}
+
+# Stop unless every driver is annotated.
+proc require_annotation {report} {
+  if {![string length $::env(CHECK_SPEF)]} {
+    return
+  }
+  lassign [parasitic_gaps $report] missing partial
+  if {$missing || $partial} {
+    error "$missing drivers unannotated and $partial partially, see $report"
   }
 }

@@ -23,15 +23,7 @@ def main(check):
     if level_plan is None:
         raise common.CannotRun(f"the plan has no level {arguments.level}")
 
-    # open the database
-    db = odb.dbDatabase.create()
-    common.need_file(arguments.database)
-    check.note(f"reading {arguments.database}")
-    if odb.read_db(db, arguments.database) is None:
-        raise common.CannotRun(f"cannot read {arguments.database}")
-    block = db.getChip().getBlock() if db.getChip() else None
-    if block is None:
-        raise common.CannotRun(f"{arguments.database} holds no design")
+    block = common.open_block(arguments.database)
 
     # add up cells, taps and macros, leaving out fill
     per_micron = block.getDbUnitsPerMicron()

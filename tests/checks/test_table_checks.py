@@ -35,7 +35,7 @@ def test_flat_timing_hold_violated(python_check):
     code, output = python_check("flat_timing.py", "--reports-dir", case("flat_hold"))
     assert code == 1
     assert "FAIL func ff hold: WNS -12.9 ps, TNS -25.5 ps, 2 endpoints violated" in output
-    assert "func ff hold    -12.9 ps at u_lane1/u_bank0/row_reg/SI" in output
+    assert "func ff hold miss    -12.9 ps at u_lane1/u_bank0/row_reg/SI" in output
 
 
 def test_clock_boundary_good(python_check):
