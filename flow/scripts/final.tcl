@@ -128,16 +128,6 @@ foreach inst [$block getInsts] {
 }
 set core [$block getCoreArea]
 set core_area [expr {[$core dx] * [$core dy] / $square}]
-set wire_length 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    incr wire_length [$wire getLength]
-  }
-}
 
 # write the figures
 set summary [open $report_dir/final_summary.txt w]
@@ -147,7 +137,6 @@ foreach {name value} [list \
   utilization [format %.3f [expr {($std_area + $fixed_area) / $core_area}]] \
   buffers [expr {[cell_count BUF*] + [cell_count HB*]}] \
   clock_buffers [llength [get_cells -quiet {clkbuf* clkbal* delaybuf*}]] \
-  wire_length_um [format %.0f [ord::dbu_to_microns $wire_length]] \
   router_violations $violations \
   wns_ss_ps [format %.1f [sta::worst_slack -max -scene ss]] \
   tns_ss_ps [format %.1f [sta::total_negative_slack -max -scene ss]] \
