@@ -1,9 +1,10 @@
 # Farandole-VRF top level clock tree, routing and assembly
 
-.PHONY: top-cts top-route top-final
+.PHONY: top-cts top-route top-eco top-final
 
 top-cts: build/vrf_top/4_cts.odb
 top-route: build/vrf_top/5_route.odb
+top-eco: build/vrf_top/6_1_eco.odb
 top-final: build/vrf_top/6_final.gds
 
 # The top reads the partitions' routed views. VIEW_DIR points the flow at a copy of them
@@ -24,12 +25,24 @@ build/vrf_top/4_cts.odb: build/vrf_top/3_place.odb flow/scripts/top_cts.tcl $(TO
 	$(STAGE) --name vrf_top-cts --inputs $^ --outputs $@ --log build/vrf_top/logs/4_cts.log -- \
 	  env LEVEL=vrf_top $(OPENROAD) flow/scripts/top_cts.tcl
 
-# global and detailed routing on M2 to M7
-build/vrf_top/5_route.odb: build/vrf_top/4_cts.odb flow/scripts/top_route.tcl $(TOP_FLOW)
-	$(STAGE) --name vrf_top-route --inputs $^ --outputs $@ --log build/vrf_top/logs/5_route.log -- \
-	  env LEVEL=vrf_top $(OPENROAD) flow/scripts/top_route.tcl
+# global routing and repair, kept apart so that detailed routing can start from it again
+build/vrf_top/5_1_global.odb: build/vrf_top/4_cts.odb flow/scripts/top_route.tcl $(TOP_FLOW)
+	$(STAGE) --name vrf_top-global_route --inputs $^ --outputs $@ --log build/vrf_top/logs/5_1_global.log -- \
+	  env LEVEL=vrf_top ROUTE_STEP=global $(OPENROAD) flow/scripts/top_route.tcl
+
+# detailed routing on M2 to M7, with ROUTE_ITERATIONS as in flow/route.mk
+build/vrf_top/5_route.odb: build/vrf_top/5_1_global.odb flow/scripts/top_route.tcl $(TOP_FLOW)
+	$(STAGE) --name vrf_top-detail_route --inputs $^ --outputs $@ --log build/vrf_top/logs/5_route.log -- \
+	  env LEVEL=vrf_top ROUTE_STEP=detail ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) $(OPENROAD) flow/scripts/top_route.tcl \
+	  $(if $(ROUTE_ITERATIONS),|| test -f $@)
+
+# timing repair on the routed wires
+build/vrf_top/6_1_eco.odb: build/vrf_top/5_route.odb flow/scripts/top_eco.tcl $(TOP_FLOW)
+	$(STAGE) --name vrf_top-eco --inputs $^ --outputs $@ --log build/vrf_top/logs/6_1_eco.log -- \
+	  env LEVEL=vrf_top ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) $(OPENROAD) flow/scripts/top_eco.tcl
 
 # fill, final views and the merged GDS
-build/vrf_top/6_final.odb build/vrf_top/6_final.def build/vrf_top/6_final.v build/vrf_top/6_final.gds &: build/vrf_top/5_route.odb flow/scripts/top_final.tcl flow/scripts/layout_picture.py $(TOP_FLOW) $(TOP_PARTITION_GDS)
-	$(STAGE) --name vrf_top-final --inputs $^ --outputs build/vrf_top/6_final.odb build/vrf_top/6_final.def build/vrf_top/6_final.v build/vrf_top/6_final.gds --log build/vrf_top/logs/6_final.log -- \
+TOP_FINAL = build/vrf_top/6_final.odb build/vrf_top/6_final.def build/vrf_top/6_final.v build/vrf_top/6_final.gds build/vrf_top/6_final.spef
+$(TOP_FINAL) &: build/vrf_top/6_1_eco.odb flow/scripts/top_final.tcl flow/scripts/layout_picture.py $(TOP_FLOW) $(TOP_PARTITION_GDS)
+	$(STAGE) --name vrf_top-final --inputs $^ --outputs $(TOP_FINAL) --log build/vrf_top/logs/6_final.log -- \
 	  env LEVEL=vrf_top PARTITION_GDS="$(TOP_PARTITION_GDS)" $(OPENROAD) flow/scripts/top_final.tcl

@@ -13,8 +13,13 @@ read_level_sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-# fill every gap in the rows, keeping the taps
-filler_placement $filler_cells
+# Fill every gap in the rows, keeping the taps. The placer wants fill of each threshold
+# voltage that the rows hold, and repair put SLVT cells in, so the SLVT twins fill too.
+set fill_masters $filler_cells
+foreach cell $filler_cells {
+  lappend fill_masters [string map [list $lvt_suffix $slvt_suffix] $cell]
+}
+filler_placement $fill_masters
 global_connect
 check_placement -verbose
 

@@ -34,6 +34,17 @@ proc pin_center {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# the clock input of a tree cell: A of a buffer, CLK of a clock gate
+proc clock_input {inst} {
+  foreach name {A CLK} {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL"} {
+      return $iterm
+    }
+  }
+  error "[$inst getName] has no clock input"
+}
+
 # Read a partition's insertion delay from its timing view: the midpoint of the clock pin's
 # min and max clock-tree paths, in ps.
 proc partition_insertion {partition corner} {
@@ -66,6 +77,89 @@ proc pin_arrival {pin_name corner} {
   return [expr {1e12 * [dict get $arrival clk $corner]}]
 }
 
+# Each leaf of the tree is the cell that drives register clock pins. Return its name, the
+# cell and the latencies of its registers at one corner, in ps.
+proc leaf_latencies {corner} {
+  set leaves {}
+  set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+  dict for {pin values} [dict get $latencies clk] {
+    if {![dict exists $values $corner]} {
+      continue
+    }
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      error "[get_full_name $pin] hangs on the clock port without a tree"
+    }
+    dict lappend leaves [$driver getName] [expr {1e12 * [dict get $values $corner]}]
+  }
+  return $leaves
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# Collect the leaf cells below a clock gate through the buffers of its tree.
+proc gated_leaves {gate leaf_names} {
+  set found {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[$inst getName] in $leaf_names} {
+        lappend found [$inst getName]
+      }
+      set output [$inst findITerm Y]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend nets [$output getNet]
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+
+# Put a chain of delay cells in front of a clock input. The cell next to the input is the
+# trim cell, whose master is chosen later, and the others are plain delay cells.
+proc add_chain {name load count} {
+  global clock_delay_buffer
+  lassign [pin_center $load] x y
+  set trim [add_buffer $clock_delay_buffer ${name}_trim [$load getNet] [list $load] $x $y]
+  set input [$trim findITerm A]
+  for {set index 0} {$index < $count} {incr index} {
+    set buffer [add_buffer $clock_delay_buffer ${name}_$index [$input getNet] [list $input] $x $y]
+    set input [$buffer findITerm A]
+  }
+  return $trim
+}
+
+# Give a load a branch of its own from the clock port: a driver beside the port and a
+# buffer beside the load.
+proc add_port_branch {name load} {
+  global partition_clock_buffer clock_net port_x port_y
+  lassign [pin_center $load] x y
+  set near [add_buffer $partition_clock_buffer ${name}_pin $clock_net [list $load] $x $y]
+  add_buffer $partition_clock_buffer ${name}_port $clock_net [list [$near findITerm A]] \
+    $port_x [expr {$port_y - [ord::microns_to_dbu 2.0]}]
+  return $near
+}
+
+# legalize the new cells and estimate the wires again
+proc settle {} {
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # find the core clock's port net
 set clock_port [$block findBTerm clk]
 set clock_net [$clock_port getNet]
@@ -94,95 +188,8 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter \
   -repair_clock_nets -apply_ndr none -dont_use_dummy_load
-
-# Gather the registers' tree behind one buffer beside the port, so that a delay chain in
-# front of it can clock the registers later than the partitions.
-set tree_loads {}
-foreach iterm [$clock_net getITerms] {
-  if {[$iterm isInputSignal]} {
-    lappend tree_loads $iterm
-  }
-}
-set head [add_buffer $clock_root_buffer clkbuf_top_head $clock_net $tree_loads $port_x [expr {$port_y - [ord::microns_to_dbu 4.0]}]]
-set tree_root [$head findITerm A]
-lassign [pin_center $tree_root] root_x root_y
-puts "the registers' tree has [llength $tree_loads] roots on the port net"
-set delay_buffers 0
-
-# Give each partition a branch from the port: a driver beside the port and a buffer beside
-# the partition's clock pin.
-set branch_heads {}
-foreach iterm $partition_pins {
-  set name [[$iterm getInst] getName]
-  lassign [pin_center $iterm] x y
-  set pin_buffer [add_buffer $partition_clock_buffer clkbuf_${name}_pin $clock_net [list $iterm] $x [expr {$y + [ord::microns_to_dbu 1.0]}]]
-  set head [add_buffer $partition_clock_buffer clkbuf_${name}_port $clock_net [list [$pin_buffer findITerm A]] $port_x [expr {$port_y - [ord::microns_to_dbu 2.0]}]]
-  dict set branch_heads $name [$pin_buffer findITerm A]
-  puts "$name: clock pin at ([ord::dbu_to_microns $x], [ord::dbu_to_microns $y]) um"
-}
-
 global_connect
 detailed_placement
-set_propagated_clock [all_clocks]
-
-# Balance the branches. Each partition's clock pin must arrive earlier than the mean of the
-# top's registers by the partition's own insertion delay, read from its ss view on each run.
-set insertion {}
-foreach iterm $partition_pins {
-  set name [[$iterm getInst] getName]
-  set master [[$iterm getInst] getMaster]
-  dict set insertion $name [partition_insertion [$master getName] ss]
-  puts [format "%s: insertion delay %.1f ps at ss from its view" $name [dict get $insertion $name]]
-}
-set balance_buffers 0
-for {set round 1} {$round <= $clock_balance_rounds} {incr round} {
-  estimate_parasitics -placement
-  set mean [mean_clock_arrival clk ss]
-  set early {}
-  set late 0.0
-  dict for {name pin} $branch_heads {
-    set arrival [pin_arrival $name/clk ss]
-    set wanted [expr {$mean - [dict get $insertion $name]}]
-    dict set early $name [expr {$wanted - $arrival}]
-    set late [expr {max($late, $arrival - $wanted)}]
-    puts [format "balance round %d: %s pin %.1f ps, wanted %.1f ps" $round $name $arrival $wanted]
-  }
-
-  # Delay the registers' tree while some partition's pin comes too late, and the
-  # partitions' branches only once none does, so that the two never chase each other.
-  set added 0
-  if {$late > $clock_balance_tolerance} {
-    set count [expr {max(1, int(0.7 * $late / $clock_delay_step))}]
-    for {set index 0} {$index < $count} {incr index} {
-      set buffer [add_buffer $clock_delay_buffer clkdelay_top_${round}_$index [$tree_root getNet] [list $tree_root] $root_x $root_y]
-      set tree_root [$buffer findITerm A]
-      incr added
-      incr delay_buffers
-    }
-  } else {
-    dict for {name shortfall} $early {
-      if {$shortfall <= $clock_balance_tolerance} {
-        continue
-      }
-      set count [expr {max(1, int(0.7 * $shortfall / $clock_delay_step))}]
-      for {set index 0} {$index < $count} {incr index} {
-        set load [dict get $branch_heads $name]
-        lassign [pin_center $load] x y
-        set buffer [add_buffer $clock_delay_buffer clkdelay_${name}_${round}_$index [$load getNet] [list $load] $x $y]
-        dict set branch_heads $name [$buffer findITerm A]
-        incr added
-      }
-    }
-  }
-  puts [format "balance round %d: registers' mean %.1f ps at ss, %d delay buffers added" $round $mean $added]
-  incr balance_buffers $added
-  if {!$added} {
-    break
-  }
-  global_connect
-  detailed_placement
-}
-estimate_parasitics -placement
 
 # Budgets count from the registers' mean arrival, which only exists now, so the
 # constraints are read again with the tree in place.
@@ -192,6 +199,248 @@ set_propagated_clock [all_clocks]
 set_flow_dont_use
 estimate_parasitics -placement
 save_stage 4_1_tree
+
+
+# The port's driver sees one strong buffer only, which feeds the registers' tree through a
+# tree head and every branch beside it. The port then adds no slew, and the root buffer is the
+# common point of launch and capture.
+set tree_roots {}
+foreach iterm [$clock_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend tree_roots $iterm
+  }
+}
+set root [add_buffer $clock_port_buffer clkbuf_top_root $clock_net $tree_roots $port_x [expr {$port_y - [ord::microns_to_dbu 1.0]}]]
+set clock_net [[$root findITerm Y] getNet]
+settle
+
+# The tree builder balances the gated branches against the free ones only coarsely, and the
+# leaves in the south strip, farthest from the port in the north edge's middle, come last.
+# Every leaf is brought to one target instead. Leaves later than nearly all registers
+# get a branch of their own from the root, and the rest are delayed to the latest of them.
+set leaves [leaf_latencies ss]
+set all_latencies [lsort -real [concat {*}[dict values $leaves]]]
+set cutoff [expr {[lindex $all_latencies [expr {int($clock_late_quantile * [llength $all_latencies])}]] + $clock_balance_tolerance}]
+set gates [get_cells -quiet -filter "ref_name =~ ICG*" *]
+set gated {}
+set gated_names {}
+foreach gate $gates {
+  set gate_inst [sta::sta_to_db_inst $gate]
+  set below [gated_leaves $gate_inst [dict keys $leaves]]
+  dict set gated [$gate_inst getName] $below
+  lappend gated_names {*}$below
+}
+set late_leaves {}
+dict for {name values} $leaves {
+  set leaf_mean [mean $values]
+  if {$leaf_mean > $cutoff && $name ni $gated_names} {
+    lappend late_leaves $name
+    puts [format "%s: %.1f ps, moved to a branch from the root" $name $leaf_mean]
+    set leaf [$block findInst $name]
+    add_port_branch clkbuf_[$leaf getId]_leaf [clock_input $leaf]
+  }
+}
+puts [format "registers' tree: %d leaves, %.1f to %.1f ps at ss, %d moved to branches" \
+  [dict size $leaves] [lindex $all_latencies 0] [lindex $all_latencies end] [llength $late_leaves]]
+
+# Give each partition a branch from the root. Its clock pin must arrive earlier than the
+# target by the partition's own insertion delay, read from its ss view on each run.
+set insertion {}
+set pin_buffers {}
+foreach iterm $partition_pins {
+  set name [[$iterm getInst] getName]
+  dict set insertion $name [partition_insertion [[[$iterm getInst] getMaster] getName] ss]
+  dict set pin_buffers $name [add_port_branch clkbuf_$name $iterm]
+  puts [format "%s: insertion delay %.1f ps at ss from its view" $name [dict get $insertion $name]]
+}
+settle
+
+# the target: the latest leaf that stays on the tree
+proc balance_target {} {
+  global late_leaves
+  set target 0.0
+  dict for {name values} [leaf_latencies ss] {
+    if {$name ni $late_leaves} {
+      set target [expr {max($target, [mean $values])}]
+    }
+  }
+  return $target
+}
+
+# Delay the whole registers' tree when a partition's branch cannot reach its pin in time:
+# first by a head buffer, then by a chain in front of it.
+proc partition_excess {target} {
+  global partition_pins insertion
+  set excess 0.0
+  foreach iterm $partition_pins {
+    set name [[$iterm getInst] getName]
+    set excess [expr {max($excess, [pin_arrival $name/clk ss] + [dict get $insertion $name] - $target)}]
+  }
+  return $excess
+}
+set target [balance_target]
+set tree_delay 0
+if {[partition_excess $target] > 0} {
+  set tree_head [add_buffer $clock_root_buffer clkbuf_top_tree $clock_net $tree_roots $port_x [expr {$port_y - [ord::microns_to_dbu 3.0]}]]
+  incr tree_delay
+  settle
+  set target [balance_target]
+  set excess [partition_excess $target]
+  if {$excess > 0} {
+    set count [expr {int(ceil($excess / $clock_delay_step))}]
+    add_chain clkdelay_top_tree [clock_input $tree_head] [expr {$count - 1}]
+    incr tree_delay $count
+    settle
+    set target [balance_target]
+  }
+}
+puts [format "balance target %.1f ps at ss, %d cells ahead of the registers' tree" $target $tree_delay]
+
+# Delay each gated tree as a whole so that its latest leaf stays at or below the target.
+set leaves [leaf_latencies ss]
+set gated {}
+foreach gate $gates {
+  set gate_inst [sta::sta_to_db_inst $gate]
+  dict set gated [$gate_inst getName] [gated_leaves $gate_inst [dict keys $leaves]]
+}
+dict for {gate below} $gated {
+  if {![llength $below]} {
+    continue
+  }
+  set latest [tcl::mathfunc::max {*}[lmap name $below {mean [dict get $leaves $name]}]]
+  set count [expr {int(($target - $latest) / $clock_gate_step)}]
+  if {$count > 0} {
+    set gate_inst [$block findInst $gate]
+    set chain [add_chain clkdelay_[$gate_inst getId]_gate [clock_input $gate_inst] [expr {$count - 1}]]
+    puts [format "%s: latest leaf %.1f ps, %d delay cells" $gate $latest $count]
+  }
+}
+settle
+
+# The groups to balance: every leaf and every partition pin, each with the load that its
+# chain drives and the arrival that it must reach.
+proc group_arrivals {} {
+  global partition_pins insertion
+  set arrivals {}
+  dict for {name values} [leaf_latencies ss] {
+    dict set arrivals $name [mean $values]
+  }
+  foreach iterm $partition_pins {
+    set name [[$iterm getInst] getName]
+    dict set arrivals $name [expr {[pin_arrival $name/clk ss] + [dict get $insertion $name]}]
+  }
+  return $arrivals
+}
+
+# Take the delay cell next to a chain's trim cell out of the chain.
+proc drop_chain_cell {trim} {
+  set input [$trim findITerm A]
+  set net [$input getNet]
+  set cell ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match clkdelay_* [[$iterm getInst] getName]]} {
+      set cell [$iterm getInst]
+    }
+  }
+  if {$cell eq ""} {
+    return 0
+  }
+  set upstream [[$cell findITerm A] getNet]
+  $input disconnect
+  odb::dbInst_destroy $cell
+  odb::dbNet_destroy $net
+  $input connect $upstream
+  return 1
+}
+
+# Delay every group that arrives early by more than the tolerance. A chain of plain delay
+# cells takes the bulk, and its trim cell is then chosen among cells of finer steps. A chain
+# that overshoots loses a cell in the next round.
+set trims {}
+set balance_cells 0
+for {set round 1} {$round <= $clock_balance_rounds} {incr round} {
+  set changed 0
+  dict for {name arrival} [group_arrivals] {
+    set error [expr {$arrival - $target}]
+    if {abs($error) <= $clock_balance_tolerance} {
+      continue
+    }
+    set inst [$block findInst $name]
+    if {[[$inst getMaster] isBlock]} {
+      set load [clock_input [dict get $pin_buffers $name]]
+    } else {
+      set load [clock_input $inst]
+    }
+    if {![dict exists $trims $name]} {
+      if {$error < 0} {
+        set count [expr {max(0, int((-$error - $clock_trim_delay) / $clock_delay_step))}]
+        dict set trims $name [add_chain clkdelay_[$inst getId] $load $count]
+        incr balance_cells [expr {$count + 1}]
+        incr changed
+      }
+    } elseif {$error < 0} {
+      set trim [dict get $trims $name]
+      set input [$trim findITerm A]
+      lassign [pin_center $input] x y
+      add_buffer $clock_delay_buffer clkdelay_[$inst getId]_r$round [$input getNet] [list $input] $x $y
+      incr balance_cells
+      incr changed
+    } elseif {[drop_chain_cell [dict get $trims $name]]} {
+      incr balance_cells -1
+      incr changed
+    }
+  }
+  puts "balance round $round: $changed chains changed"
+  if {!$changed} {
+    break
+  }
+  settle
+
+  # try each trim cell on every chain and keep the closest for each group
+  set best {}
+  foreach master $clock_trim_cells {
+    foreach {name trim} $trims {
+      $trim swapMaster [[ord::get_db] findMaster $master]
+    }
+    estimate_parasitics -placement
+    dict for {name arrival} [group_arrivals] {
+      if {![dict exists $trims $name]} {
+        continue
+      }
+      set error [expr {abs($target - $arrival)}]
+      if {![dict exists $best $name] || $error < [lindex [dict get $best $name] 1]} {
+        dict set best $name [list $master $error]
+      }
+    }
+  }
+  dict for {name choice} $best {
+    [dict get $trims $name] swapMaster [[ord::get_db] findMaster [lindex $choice 0]]
+  }
+  settle
+}
+
+# report the groups against the target
+set worst_offset 0.0
+dict for {name arrival} [group_arrivals] {
+  set offset [expr {$arrival - $target}]
+  if {abs($offset) > abs($worst_offset)} {
+    set worst_offset $offset
+  }
+  if {[dict exists $insertion $name]} {
+    puts [format "%s: clock pin %.1f ps, target %.1f ps" $name [expr {$arrival - [dict get $insertion $name]}] \
+      [expr {$target - [dict get $insertion $name]}]]
+  } elseif {abs($offset) > $clock_balance_tolerance} {
+    puts [format "%s: %.1f ps off the target" $name $offset]
+  }
+}
+puts [format "balance: %d delay cells, worst group %.1f ps off the target" $balance_cells $worst_offset]
+
+# Budgets count from the registers' mean arrival, which moved with the balance.
+read_level_sdc
+set_propagated_clock [all_clocks]
+set_flow_dont_use
+estimate_parasitics -placement
+save_stage 4_2_balanced
 set setup_before [sta::worst_slack -max -scene ss]
 set hold_before [sta::worst_slack -min -scene ff]
 puts "before repair: setup at ss $setup_before, hold at ff $hold_before"
@@ -254,11 +503,29 @@ foreach corner {ss ff} {
   }
 }
 
+# the worst slew at a pin of the clock tree
+set clock_slew 0.0
+foreach pin [get_pins -hierarchical *] {
+  if {![sta::is_clock $pin]} {
+    continue
+  }
+  set vertex [lindex [$pin vertices] 0]
+  foreach corner {ss ff} {
+    foreach edge {rise fall} {
+      set clock_slew [expr {max($clock_slew, [$vertex slew_scenes_string $edge [list [sta::find_scene $corner]] max 0 3])}]
+    }
+  }
+}
+
 # write the figures
 set summary [open $report_dir/cts_summary.txt w]
 foreach {name value} [list \
-  balance_buffers $balance_buffers \
-  top_delay_buffers $delay_buffers \
+  balance_target_ss_ps [format %.1f $target] \
+  balance_cells $balance_cells \
+  balance_worst_offset_ps [format %.1f $worst_offset] \
+  tree_delay_cells $tree_delay \
+  port_branches [expr {[llength $late_leaves] + [llength $partition_pins]}] \
+  clock_tree_slew_ps [format %.1f $clock_slew] \
   hold_buffers $hold_buffers \
   setup_ss_before_repair_ps [format %.1f $setup_before] \
   hold_ff_before_repair_ps [format %.1f $hold_before] \

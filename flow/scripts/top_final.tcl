@@ -5,8 +5,8 @@ source [file join [file dirname [info script]] platform.tcl]
 # open the routed top with the typical corner too, for the clock slew
 set ::clock_tree_built 1
 set corners {ss tt ff}
-puts "opening $build_dir/5_route.odb"
-read_db $build_dir/5_route.odb
+puts "opening $build_dir/6_1_eco.odb"
+read_db $build_dir/6_1_eco.odb
 read_platform_libs $corners
 source $platform_dir/setRC.tcl
 set_upper_layer_rc
@@ -14,8 +14,13 @@ read_level_sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-# fill every gap in the rows, keeping the taps
-filler_placement $filler_cells
+# Fill every gap in the rows, keeping the taps. The placer wants fill of each threshold
+# voltage that the rows hold, and repair put SLVT cells in, so the SLVT twins fill too.
+set fill_masters $filler_cells
+foreach cell $filler_cells {
+  lappend fill_masters [string map [list $lvt_suffix $slvt_suffix] $cell]
+}
+filler_placement $fill_masters
 global_connect
 check_placement -verbose
 
@@ -92,7 +97,8 @@ report_checks -path_delay min -scenes ss -group_path_count 5 -format full_clock_
 report_clock_skew -setup -scenes ss > $report_dir/final_clock.rpt
 report_clock_skew -hold -scenes ff >> $report_dir/final_clock.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/final_drv.rpt
-report_wire_length -detailed_route -summary > $report_dir/final_wire.rpt
+# The wire report goes to the log, since the router's reports ignore redirection.
+report_wire_length -detailed_route -summary
 
 # clock arrival at the top's registers and at the partitions' clock pins for each corner
 set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
@@ -128,8 +134,11 @@ foreach corner $corners {
 }
 
 # count the router's markers, cells and areas
-set violations 0
-set handle [open $report_dir/route_drc.rpt]
+set drc_report $report_dir/route_drc.rpt
+if {[file exists $report_dir/eco_drc.rpt] && [file mtime $report_dir/eco_drc.rpt] > [file mtime $drc_report]} {
+  set drc_report $report_dir/eco_drc.rpt
+}
+set handle [open $drc_report]
 set violations [regexp -all -line {^violation type} [read $handle]]
 close $handle
 set square [expr {double([$block getDbUnitsPerMicron]) ** 2}]
@@ -143,16 +152,6 @@ foreach inst [$block getInsts] {
   incr cells
   set std_area [expr {$std_area + [$master getWidth] * [$master getHeight] / $square}]
 }
-set wire_length 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    incr wire_length [$wire getLength]
-  }
-}
 
 # write the figures
 set summary [open $report_dir/final_summary.txt w]
@@ -160,7 +159,6 @@ foreach {name value} [list \
   cells $cells \
   cell_area_um2 [format %.1f $std_area] \
   buffers [expr {[cell_count BUF*] + [cell_count HB*]}] \
-  wire_length_um [format %.0f [ord::dbu_to_microns $wire_length]] \
   router_violations $violations \
   partition_gds [llength $partition_layouts] \
   wns_ss_ps [format %.1f [sta::worst_slack -max -scene ss]] \
@@ -175,4 +173,4 @@ foreach {name value} [list \
 close $summary
 
 # draw the routed top, before fill
-run_python layout_picture.py $build_dir/5_route.odb $report_dir/final.png
+run_python layout_picture.py $build_dir/6_1_eco.odb $report_dir/final.png

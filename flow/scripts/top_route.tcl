@@ -2,9 +2,20 @@
 
 source [file join [file dirname [info script]] platform.tcl]
 
+# The two routing stages share this script. ROUTE_STEP=global writes 5_1_global.odb with
+# the repaired netlist and its guides, and ROUTE_STEP=detail routes that database.
+set route_step global
+if {[info exists ::env(ROUTE_STEP)]} {
+  set route_step $::env(ROUTE_STEP)
+}
+
 # Budgets count from the tree's mean arrival, so the constraints are read with the tree built.
 set ::clock_tree_built 1
-open_stage $build_dir/4_cts.odb
+if {$route_step eq "detail"} {
+  open_stage $build_dir/5_1_global.odb
+} else {
+  open_stage $build_dir/4_cts.odb
+}
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
 
@@ -16,62 +27,90 @@ foreach {layer adjustment} $routing_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Route globally and stop on any overflow. The router is allowed to finish with
-# congestion only so that its report is written and can be read here.
-set congestion_report $report_dir/congestion.rpt
-file delete -force $congestion_report
-pin_access
-global_route -congestion_report_file $congestion_report -allow_congestion -verbose
-set overflow 0
-if {[file exists $congestion_report]} {
-  set handle [open $congestion_report]
-  set overflow [regexp -all -line {^violation type} [read $handle]]
-  close $handle
-}
-if {$overflow} {
-  error "global routing overflows in $overflow places, see $congestion_report"
-}
-puts "global routing has no overflow"
+if {$route_step eq "global"} {
+  # Route globally and stop on any overflow. The router is allowed to finish with
+  # congestion only so that its report is written and can be read here.
+  set congestion_report $report_dir/congestion.rpt
+  file delete -force $congestion_report
+  pin_access
+  global_route -congestion_report_file $congestion_report -allow_congestion -verbose
+  set overflow 0
+  if {[file exists $congestion_report]} {
+    set handle [open $congestion_report]
+    set overflow [regexp -all -line {^violation type} [read $handle]]
+    close $handle
+  }
+  if {$overflow} {
+    error "global routing overflows in $overflow places, see $congestion_report"
+  }
+  puts "global routing has no overflow"
 
-# repair with the global routes' parasitics
-estimate_parasitics -global_routing
-set setup_global [sta::worst_slack -max -scene ss]
-set hold_global [sta::worst_slack -min -scene ff]
-puts "after global routing: setup at ss $setup_global, hold at ff $hold_global"
-set cells_before [llength [get_cells *]]
-repair_design
-repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
-if {[sta::worst_slack -max -scene ss] < 0} {
-  puts "setup still negative in LVT, allowing SLVT"
-  allow_slvt
-  repair_timing -setup -setup_margin $setup_margin
-  set_flow_dont_use
-}
-unset_dont_use [get_lib_cells HB*$lvt_suffix]
-repair_timing -hold -hold_margin $route_hold_margin -setup_margin $setup_margin \
-  -max_buffer_percent $hold_buffer_percent
-set_flow_dont_use
-set repair_cells [expr {[llength [get_cells *]] - $cells_before}]
-puts "repair after global routing added $repair_cells cells"
-report_checks -path_delay max -scenes ss -group_path_count 5 -format full_clock_expanded \
-  -fields {slew cap input_pins fanout} -digits 1 > $report_dir/global_setup_ss.rpt
-report_checks -path_delay min -scenes ff -group_path_count 5 -format full_clock_expanded \
-  -fields {slew cap input_pins fanout} -digits 1 > $report_dir/global_hold_ff.rpt
-
-# legalize the new cells and route their nets again
-if {$repair_cells} {
-  global_route -start_incremental
-  global_connect
-  detailed_placement
-  global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
+  # repair with the global routes' parasitics
   estimate_parasitics -global_routing
-}
-check_placement -verbose
-save_stage 5_1_global
+  set setup_global [sta::worst_slack -max -scene ss]
+  set hold_global [sta::worst_slack -min -scene ff]
+  puts [format "after global routing: setup at ss %.1f ps, hold at ff %.1f ps" $setup_global $hold_global]
+  report_checks -path_delay max -scenes ss -group_path_count 5 -format full_clock_expanded \
+    -fields {slew cap input_pins fanout} -digits 1 > $report_dir/global_setup_ss_before.rpt
+  set cells_before [llength [get_cells *]]
+  repair_design
+  repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+  if {[sta::worst_slack -max -scene ss] < 0} {
+    puts "setup still negative in LVT, allowing SLVT"
+    allow_slvt
+    repair_timing -setup -setup_margin $setup_margin
+    set_flow_dont_use
+  }
+  unset_dont_use [get_lib_cells HB*$lvt_suffix]
+  repair_timing -hold -hold_margin $route_hold_margin -setup_margin $setup_margin \
+    -max_buffer_percent $hold_buffer_percent
+  set_flow_dont_use
+  set repair_cells [expr {[llength [get_cells *]] - $cells_before}]
+  puts "repair after global routing added $repair_cells cells"
 
-# route in detail, on the layers set above
+  # legalize the new cells and route their nets again
+  if {$repair_cells} {
+    global_route -start_incremental
+    global_connect
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
+    estimate_parasitics -global_routing
+  }
+  check_placement -verbose
+  report_checks -path_delay max -scenes ss -group_path_count 5 -format full_clock_expanded \
+    -fields {slew cap input_pins fanout} -digits 1 > $report_dir/global_setup_ss.rpt
+  report_checks -path_delay min -scenes ff -group_path_count 5 -format full_clock_expanded \
+    -fields {slew cap input_pins fanout} -digits 1 > $report_dir/global_hold_ff.rpt
+
+  # write the figures
+  set summary [open $report_dir/global_summary.txt w]
+  foreach {name value} [list \
+    overflow $overflow \
+    setup_ss_before_repair_ps [format %.1f $setup_global] \
+    hold_ff_before_repair_ps [format %.1f $hold_global] \
+    repair_cells $repair_cells \
+    wns_ss_ps [format %.1f [sta::worst_slack -max -scene ss]] \
+    tns_ss_ps [format %.1f [sta::total_negative_slack -max -scene ss]] \
+    hold_ff_ps [format %.1f [sta::worst_slack -min -scene ff]] \
+    hold_ss_ps [format %.1f [sta::worst_slack -min -scene ss]]] {
+    puts $summary "$name $value"
+    puts "$name $value"
+  }
+  close $summary
+  save_stage 5_1_global
+  exit
+}
+
+# Route in detail. The marker report is rewritten every few iterations, so that the
+# remaining hot spots can be read while the router runs.
 set drc_report $report_dir/route_drc.rpt
-detailed_route -output_drc $drc_report -output_maze $build_dir/maze.log -verbose 1
+file delete -force $drc_report
+set iterations 64
+if {[info exists ::env(ROUTE_ITERATIONS)] && $::env(ROUTE_ITERATIONS) ne ""} {
+  set iterations $::env(ROUTE_ITERATIONS)
+}
+detailed_route -output_drc $drc_report -drc_report_iter_step 4 -droute_end_iter $iterations \
+  -output_maze $build_dir/maze.log -verbose 1
 set violations 0
 if {[file exists $drc_report]} {
   set handle [open $drc_report]

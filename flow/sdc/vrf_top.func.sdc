@@ -10,10 +10,14 @@ set_clock_uncertainty -hold 8 [get_clocks {clk dbg_clk}]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# functional operation holds scan shift off
-set_case_analysis 0 [get_ports scan_en]
-# test mode off, so that the core side serves debug requests
-set_case_analysis 0 [get_ports test_mode]
+# The hand-off views (vrf_top.views.sdc) leave out the case analysis, so that one view serves
+# both modes, and the drivers, which write_timing_model would count into every arc.
+if {![info exists timing_views]} {
+  # functional operation holds scan shift off
+  set_case_analysis 0 [get_ports scan_en]
+  # test mode off, so that the core side serves debug requests
+  set_case_analysis 0 [get_ports test_mode]
+}
 
 # debug crossings
 # The request and the acknowledge each cross in a two-flop synchronizer. The field registers
@@ -31,7 +35,9 @@ set_false_path -hold -from [get_clocks dbg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks dbg_clk]
 
 # port drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+if {![info exists timing_views]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # budgets count from the mean clock arrival

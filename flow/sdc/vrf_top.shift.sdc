@@ -12,8 +12,11 @@ set_timing_derate -late 1.05
 
 # shift mode holds every chain in shift
 set_case_analysis 1 [get_ports scan_en]
-# test mode on, so that the core side ignores debug requests
-set_case_analysis 1 [get_ports test_mode]
+
+# test_mode stays free here, although the tester holds it at 1. Held at 1 it holds the enable of
+# the debug core's field gate at 0, and the timer then takes the gate's output as a constant even
+# though scan_en opens the gate. The field registers and the chain stages after them were left
+# untimed that way (76 endpoints in flat timing).
 
 # debug crossings
 # No chain crosses between the domains, and the tester does not phase the two clocks, so the

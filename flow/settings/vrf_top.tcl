@@ -33,20 +33,34 @@ set slvt_share_max 0.28
 # clock tree
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_port_buffer BUFx24_ASAP7_75t_L
 set clock_cluster_size 20
 set clock_cluster_diameter 25
 set min_clock_routing_layer M4
 set partition_clock_buffer BUFx12f_ASAP7_75t_L
+
+# Balance. Leaves later than 95% of the registers get a branch from the port, and every other
+# leaf and partition pin is delayed to the latest leaf. A chain of BUFx4 (20 to 25 ps each at
+# ss) takes the bulk, and its last cell is picked from cells of 15 to 64 ps. A gated tree as a
+# whole moves by BUFx4 only. In front of a clock gate a BUFx4 adds up to 37 ps, so those steps
+# are counted at 40 ps, and the tree never passes the target.
+set clock_late_quantile 0.95
 set clock_delay_buffer BUFx4_ASAP7_75t_L
-set clock_delay_step 18
+set clock_delay_step 24
+set clock_gate_step 40
+set clock_trim_delay 15
+set clock_trim_cells {BUFx6f_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx2_ASAP7_75t_L
+  BUFx5_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx4_ASAP7_75t_L HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L
+  HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set clock_balance_tolerance 8
-set clock_balance_rounds 12
+set clock_balance_rounds 4
 set hold_margin 5
 set hold_buffer_percent 50
 
 # routing
 set routing_adjustments {M2 0.1 M3 0.05 M4 0.1 M5 0.05 M6 0.05 M7 0.05}
 set route_hold_margin 0
+set eco_hold_margin 5
 
 # fill
 set filler_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}

@@ -1,0 +1,197 @@
+# Top timing repair on the routed wires
+
+source [file join [file dirname [info script]] platform.tcl]
+
+# Extraction drops the router's patches, so it runs in a session of its own on a saved
+# database, and this session reads the SPEF that it writes.
+set eco_script [info script]
+if {[info exists ::env(EXTRACT_ODB)]} {
+  read_db $::env(EXTRACT_ODB)
+  read_platform_libs
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $::env(EXTRACT_SPEF)
+  exit
+}
+
+# Extract a saved database and read its wires for both corners.
+proc read_extracted {odb_file name} {
+  global build_dir level eco_script
+  set spef_file $build_dir/$name.spef
+  puts "extracting $odb_file"
+  exec env LEVEL=$level EXTRACT_ODB=$odb_file EXTRACT_SPEF=$spef_file \
+    openroad -no_init -threads $::env(THREADS) -exit $eco_script >@ stdout 2>@ stderr
+  foreach corner {ss ff} {
+    read_spef -corner $corner $spef_file
+  }
+}
+
+set ::clock_tree_built 1
+open_stage $build_dir/5_route.odb
+if {[info exists detail_padding]} {
+  set_placement_padding -global -left $detail_padding -right $detail_padding
+}
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+  -clock $min_clock_routing_layer-$max_routing_layer
+foreach {layer adjustment} $routing_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set block [ord::get_db_block]
+read_extracted $build_dir/5_route.odb eco_before
+
+# judge the routed timing
+set setup_before [sta::worst_slack -max -scene ss]
+set hold_before [sta::worst_slack -min -scene ff]
+puts [format "routed: setup at ss %.1f ps, hold at ff %.1f ps" $setup_before $hold_before]
+report_checks -path_delay min -scenes ff -group_path_count 5 -format full_clock_expanded \
+  -fields {slew cap input_pins fanout} -digits 1 > $report_dir/eco_hold_ff_before.rpt
+report_checks -path_delay max -scenes ss -group_path_count 5 -format full_clock_expanded \
+  -fields {slew cap input_pins fanout} -digits 1 > $report_dir/eco_setup_ss_before.rpt
+
+# A database routed with an iteration cap still has open nets, which the incremental global
+# router can't rebuild, so it is kept as it is, without repair.
+set capped [expr {[info exists ::env(ROUTE_ITERATIONS)] && $::env(ROUTE_ITERATIONS) ne ""}]
+if {$capped} {
+  puts "routed with an iteration cap: no repair"
+}
+set repaired 0
+set swapped 0
+set attempted 0
+if {!$capped && ($setup_before < 0 || $hold_before < $eco_hold_margin)} {
+  set attempted 1
+  # Keep every cell where it is. A cell and its SLVT twin share their layout, so a change
+  # of threshold alone keeps the cell's wires.
+  proc cell_place {inst} {
+    global lvt_suffix slvt_suffix
+    set master [string map [list $slvt_suffix $lvt_suffix] [[$inst getMaster] getName]]
+    return [list {*}[$inst getLocation] $master]
+  }
+  set places {}
+  set masters {}
+  foreach inst [$block getInsts] {
+    dict set places [$inst getName] [cell_place $inst]
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+
+  # Setup misses left after global routing are logic in the debug paths, which sizing and
+  # buffers did not mend there, so setup only swaps thresholds and no wire moves. Hold then
+  # gets buffers with the margin that flat timing needs.
+  global_route -start_incremental
+  allow_slvt
+  repair_timing -setup -setup_margin $setup_margin -sequence vt_swap -skip_last_gasp
+  set_flow_dont_use
+  unset_dont_use [get_lib_cells HB*$lvt_suffix]
+  repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $setup_margin \
+    -max_buffer_percent $hold_buffer_percent
+  set_flow_dont_use
+
+  # Place only the new and resized cells. The others are locked so that their wires stay.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $places $name] && [dict get $places $name] eq [cell_place $inst]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+  }
+  # Keep a site free on each side of a new cell. Abutted to a hold buffer, a register's SE pin
+  # lost its last access point and detailed routing stopped (DRT-1231).
+  set_placement_padding -global -left 1 -right 1
+  global_connect
+  detailed_placement
+  set_placement_padding -global -left 0 -right 0
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # Drop the wires of every net with a new, moved or resized cell on it.
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $places $name] && [dict get $places $name] eq [cell_place $inst]} {
+      if {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+        incr swapped
+      }
+      continue
+    }
+    incr repaired
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+
+  # Every other net of a cell on a touched net is routed again too. With their old wires in
+  # place the router found no access point on a register's SE pin (DRT-1231), though that pin's
+  # net was not touched.
+  set neighbours {}
+  dict for {name net} $touched {
+    foreach iterm [$net getITerms] {
+      foreach other [[$iterm getInst] getITerms] {
+        set other_net [$other getNet]
+        if {$other_net ne "NULL" && [$other_net getSigType] ni {POWER GROUND}} {
+          dict set neighbours [$other_net getName] $other_net
+        }
+      }
+    }
+  }
+  set touched [dict merge $touched $neighbours]
+  puts "routing [dict size $touched] nets again"
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "repair changed $repaired cells on [dict size $touched] nets and swapped the threshold of $swapped"
+
+  # route the touched nets again
+  global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
+  set drc_report $report_dir/eco_drc.rpt
+  file delete -force $drc_report
+  detailed_route -output_drc $drc_report -verbose 1
+  set violations 0
+  if {[file exists $drc_report]} {
+    set handle [open $drc_report]
+    set violations [regexp -all -line {^violation type} [read $handle]]
+    close $handle
+  }
+  puts "detailed routing after the repair ends with $violations violations"
+  if {$violations} {
+    error "routing after the repair left $violations violations, see $drc_report"
+  }
+  save_stage 6_1_eco
+  read_extracted $build_dir/6_1_eco.odb eco_after
+}
+
+# report and write the figures
+report_checks -path_delay min -scenes ff -group_path_count 5 -format full_clock_expanded \
+  -fields {slew cap input_pins fanout} -digits 1 > $report_dir/eco_hold_ff.rpt
+report_checks -path_delay max -scenes ss -group_path_count 5 -format full_clock_expanded \
+  -fields {slew cap input_pins fanout} -digits 1 > $report_dir/eco_setup_ss.rpt
+set summary [open $report_dir/eco_summary.txt w]
+foreach {name value} [list \
+  setup_ss_before_ps [format %.1f $setup_before] \
+  hold_ff_before_ps [format %.1f $hold_before] \
+  changed_cells $repaired \
+  threshold_swaps $swapped \
+  wns_ss_ps [format %.1f [sta::worst_slack -max -scene ss]] \
+  tns_ss_ps [format %.1f [sta::total_negative_slack -max -scene ss]] \
+  hold_ff_ps [format %.1f [sta::worst_slack -min -scene ff]] \
+  hold_ss_ps [format %.1f [sta::worst_slack -min -scene ss]]] {
+  puts $summary "$name $value"
+  puts "$name $value"
+}
+close $summary
+
+# keep the routed database when nothing needed repair
+if {!$attempted} {
+  file copy -force $build_dir/5_route.odb $build_dir/6_1_eco.odb
+  puts "no repair needed, copied $build_dir/5_route.odb"
+}
