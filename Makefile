@@ -59,13 +59,17 @@ build/%/3_place.odb: build/%/3_gpl.odb flow/scripts/detail_place.tcl flow/script
 	$(STAGE) --name $*-detail_place --inputs $^ --outputs $@ --log build/$*/logs/3_place.log -- \
 	  env LEVEL=$* $(OPENROAD) flow/scripts/detail_place.tcl
 
-# Partition views for the top. Until the partitions route clean, the top is built on views
-# of the placed partitions, with estimated wires and ideal clocks.
+# Partition views for the top, from the routed partitions with their extracted wires. CI's
+# early checks take them from the placed partitions (VIEW_SOURCE=placed), with estimated
+# wires and ideal clocks, so that they need no routing.
 # A pattern rule takes one % only, so each partition gets a grouped rule of its own.
+VIEW_SOURCE ?= routed
+view_inputs = $(if $(filter placed,$(VIEW_SOURCE)),build/$(1)/3_place.odb,build/$(1)/6_final.odb build/$(1)/6_final.spef)
+view_env = $(if $(filter placed,$(VIEW_SOURCE)),ABSTRACT_ODB=build/$(1)/3_place.odb)
 define PARTITION_VIEW_RULE
-build/$(1)/abstract/$(1).lef build/$(1)/abstract/$(1)_ss.lib build/$(1)/abstract/$(1)_tt.lib build/$(1)/abstract/$(1)_ff.lib &: build/$(1)/3_place.odb flow/scripts/abstract.sh flow/scripts/abstract.tcl $(call FLOW_COMMON,$(1)) $(call SDC_FILES,$(1))
+build/$(1)/abstract/$(1).lef build/$(1)/abstract/$(1)_ss.lib build/$(1)/abstract/$(1)_tt.lib build/$(1)/abstract/$(1)_ff.lib &: $(call view_inputs,$(1)) flow/scripts/abstract.sh flow/scripts/abstract.tcl $(call FLOW_COMMON,$(1)) $(call SDC_FILES,$(1))
 	$$(STAGE) --name $(1)-abstract --inputs $$^ --outputs build/$(1)/abstract/$(1).lef build/$(1)/abstract/$(1)_ss.lib build/$(1)/abstract/$(1)_tt.lib build/$(1)/abstract/$(1)_ff.lib --log build/$(1)/logs/abstract.log -- \
-	  env LEVEL=$(1) ABSTRACT_ODB=build/$(1)/3_place.odb bash flow/scripts/abstract.sh
+	  env LEVEL=$(1) $(call view_env,$(1)) bash flow/scripts/abstract.sh
 endef
 $(foreach part,$(PARTITIONS),$(eval $(call PARTITION_VIEW_RULE,$(part))))
 
@@ -147,7 +151,7 @@ function-%:
 ci:
 	$(MAKE) model-test vectors-check xcheck checks-test
 	$(foreach level,$(LEVELS),$(MAKE) function-$(level) &&) true
-	$(MAKE) check-plan early
+	$(MAKE) check-plan early VIEW_SOURCE=placed
 	@echo "ci: every check passed"
 
 clean:
