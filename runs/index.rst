@@ -8,28 +8,36 @@ for stages that don't route.
 Rows marked ``see rec.`` ran on the commit that adds their record. Detailed routing counts are
 the violations after the last iteration that ran.
 
-===== ========= ========== ============ ========= ======== ========== ======== ===== =========== ==========
-Run   Commit    Level      Stage        WNS (ps)  TNS (ps) Hold (ps)  Overflow DRC   Area (um2)  Record
-===== ========= ========== ============ ========= ======== ========== ======== ===== =========== ==========
-R01   951a3d0   all        synthesis    \-        \-       \-         \-       \-    see record  r01_synthesis
-R02   951a3d0   all        bench        \-        \-       \-         \-       \-    \-          r02_function
-R03   9bee830   vrf_lane   placement    +17.0     0        -34.7      \-       \-    3,929.8     r03_bypass_depth
-R04   8c6b9e2   vrf_lane   placement    +13.1     0        -34.7      \-       \-    3,525.6     r04_partition_place
-R04   8c6b9e2   vrf_mask   placement    +115.3    0        -0.5       \-       \-    3,620.9     r04_partition_place
-R05   dcf60e6   vrf_top    placement    -14.7     -29.2    -0.5       \-       \-    1,724.3     r05_top_place
-R05   d307a59     vrf_lane   placement    +35.0     0        -35.4      \-       \-    3,892.3     r05_top_place
-R05   d307a59     vrf_mask   placement    +116.1    0        -0.3       \-       \-    3,621.8     r05_top_place
-R05   d307a59     vrf_top    placement    -13.3     -41.0    -0.6       \-       \-    1,797.5     r05_top_place
-R06   trial     vrf_lane   clock tree   -1.1      -2.2     +1.4       5,674    \-    \-          r06_partition_cts_trial
-R06   trial     vrf_mask   clock tree   +34.7     0        +1.1       0        \-    \-          r06_partition_cts_trial
-R07   see rec.  vrf_lane   clock tree   +6.8      0        -6.6       \-       \-    \-          r07_partition_route
-R07   see rec.  vrf_mask   clock tree   +3.8      0        -3.7       \-       \-    \-          r07_partition_route
-R07   see rec.  vrf_lane   detail route \-        \-       \-         0        1,564 \-          r07_partition_route
-R07   see rec.  vrf_mask   detail route \-        \-       \-         0        5,124 \-          r07_partition_route
-R08   see rec.  all        scan shift   \-        \-       \-         \-       \-    \-          r08_scan_shift_placed
-R09   see rec.  vrf_top    placement    -6.6      -21.9    -0.6       \-       \-    1,785.6     r09_top_slot_copies_and_tree
-R09   see rec.  vrf_top    clock tree   -171.4    -4,548   +4.0       \-       \-    \-          r09_top_slot_copies_and_tree
-===== ========= ========== ============ ========= ======== ========== ======== ===== =========== ==========
+===== ========= ========== ============ ========= ======== ========== ======== ====== =========== ==========
+Run   Commit    Level      Stage        WNS (ps)  TNS (ps) Hold (ps)  Overflow DRC    Area (um2)  Record
+===== ========= ========== ============ ========= ======== ========== ======== ====== =========== ==========
+R01   951a3d0   all        synthesis    \-        \-       \-         \-       \-     see record  r01_synthesis
+R02   951a3d0   all        bench        \-        \-       \-         \-       \-     \-          r02_function
+R03   9bee830   vrf_lane   placement    +17.0     0        -34.7      \-       \-     3,929.8     r03_bypass_depth
+R04   8c6b9e2   vrf_lane   placement    +13.1     0        -34.7      \-       \-     3,525.6     r04_partition_place
+R04   8c6b9e2   vrf_mask   placement    +115.3    0        -0.5       \-       \-     3,620.9     r04_partition_place
+R05   dcf60e6   vrf_top    placement    -14.7     -29.2    -0.5       \-       \-     1,724.3     r05_top_place
+R05   d307a59     vrf_lane   placement    +35.0     0        -35.4      \-       \-     3,892.3     r05_top_place
+R05   d307a59     vrf_mask   placement    +116.1    0        -0.3       \-       \-     3,621.8     r05_top_place
+R05   d307a59     vrf_top    placement    -13.3     -41.0    -0.6       \-       \-     1,797.5     r05_top_place
+R06   trial     vrf_lane   clock tree   -1.1      -2.2     +1.4       5,674    \-     \-          r06_partition_cts_trial
+R06   trial     vrf_mask   clock tree   +34.7     0        +1.1       0        \-     \-          r06_partition_cts_trial
+R07   see rec.  vrf_lane   clock tree   +6.8      0        -6.6       \-       \-     \-          r07_partition_route
+R07   see rec.  vrf_mask   clock tree   +3.8      0        -3.7       \-       \-     \-          r07_partition_route
+R07   see rec.  vrf_lane   detail route \-        \-       \-         0        1,564  \-          r07_partition_route
+R07   see rec.  vrf_mask   detail route \-        \-       \-         0        5,124  \-          r07_partition_route
+R08   see rec.  all        scan shift   \-        \-       \-         \-       \-     \-          r08_scan_shift_placed
+R09   see rec.  vrf_top    placement    -6.6      -21.9    -0.6       \-       \-     1,785.6     r09_top_slot_copies_and_tree
+R09   see rec.  vrf_top    clock tree   -171.4    -4,548   +4.0       \-       \-     \-          r09_top_slot_copies_and_tree
+R11   see rec.  vrf_lane   clock tree   +2.6      0        -3.7       \-       \-     \-          r11_partition_trees_and_capped_route
+R11   see rec.  vrf_mask   clock tree   +5.9      0        -1.9       \-       \-     \-          r11_partition_trees_and_capped_route
+R11   see rec.  vrf_lane   final        -115.5    -71,251  -123.4     0        3,312  4,553.7     r11_partition_trees_and_capped_route
+R11   see rec.  vrf_mask   final        -128.4    -10,808  -13.3      0        11,664 4,061.2     r11_partition_trees_and_capped_route
+R12   see rec.  vrf_top    clock tree   -126.6    -806.9   +4.6       \-       \-     \-          r12_top_frozen_rtl
+R12   see rec.  vrf_top    final        -156.2    -4,827   -28.5      0        209    2,316.3     r12_top_frozen_rtl
+R13   see rec.  vrf_lane   sign-off     -133.9    \-       -123.4     \-       \-     \-          r13_signoff_first_pass
+R13   see rec.  vrf_mask   sign-off     -134.0    \-       -13.3      \-       \-     \-          r13_signoff_first_pass
+===== ========= ========== ============ ========= ======== ========== ======== ====== =========== ==========
 
 Areas are placed standard-cell area without macros, taps or fill. Rows marked ``trial`` ran
 outside ``make``, on copies of the R04 placements, and their overflow is that of a trial global

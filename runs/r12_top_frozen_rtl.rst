@@ -76,8 +76,45 @@ cells. An earlier route of the R09-RTL top in ``make`` ran detailed routing to 0
 
 ::
 
-   14,817 5,515 6,252 2,984 ...
+   14,817 5,515 6,252 2,984 2,125 1,780 1,410 1,347 1,180 1,035 716 506 383 253 209
+
+Detailed routing took 104 minutes at 4 threads and stopped at 209 violations.
 
 The earlier top's ECO on its clean route added 138 hold buffers, and its detailed route twice
 stopped on ``DRT-1231`` (no access point on ``res_data_q[128]_reg/SE``) until the nets on cells
 next to the touched ones were routed again too. On the capped route the ECO makes no repair.
+
+Final stage
+-----------
+
+The final stage filled the rows, wrote the netlist and SPEF, and streamed a 180 MB GDS with
+both partitions' GDS merged in (``partition_gds 2``). From ``build/vrf_top/reports/final_summary.txt``:
+
+=============================== ==================
+Figure                          Routed top
+=============================== ==================
+Cells (without fill and taps)   17,572
+Router violations               209
+WNS / TNS at ss                 -156.2 / -4,826.5 ps
+Hold at ff / ss / tt            -28.5 / -26.9 / -24.8 ps
+Top registers' latency at ss    493.1 ps
+Skew at ss / tt / ff            138.3 / 96.5 / 73.0 ps
+Clock-pin slew at ss / tt       124.6 / 121.8 ps
+Partition clock pins at ss      172.4 to 201.6 ps
+=============================== ==================
+
+The skew grew from 78.3 ps after the tree to 138.3 ps on the extracted wires, and the clock-pin
+slew is twice the specification's 60 ps at typical, both from the long unrepaired clock wires
+above. The capped route had no ECO, so hold stays open.
+
+What was not done
+-----------------
+
+* The top was not rebuilt on the partitions' routed views. Its partition pins were balanced
+  against clock-tree views, which the closing notes of the sign-off command put about 40 ps
+  apart from routed ones.
+* The slot-lookup fence stays in the top's settings, not in the floorplan plan, since moving it
+  reruns every level.
+* The functional-mode path from ``u_lane0/scan_out`` to the top's ``scan_out[24]`` port read
+  -84.7 ps at global routing on the earlier tree: lane 0 lies about 330 um from the scan ports
+  on the east edge, so its 40% budget needs a reasoned change.

@@ -8,35 +8,35 @@ result and load return as a merge under the byte enables of its operation.
 
 ![Placed top level with its five partitions](runs/vrf_top_place.png)
 
-The design is **not signed off**, and the RTL is **not frozen**. Every level is synthesized and
-placed at full size on its floorplan, with the bypass depth set to 6. The partitions have clock
-trees and route globally without overflow, but their detailed routing has not converged (run
-R07), so no level has a routed database, GDS or sign-off run of its layout yet. The top's first
-clock tree (run R09) exposed a path from the result slot lookup through the debug read select
-into the mask partition's `c1_kind` that misses its 200 ps budget, which calls for an RTL or
-budget change before the freeze. Every open item stands in `signoff/pending` with its reason.
+The design is **not signed off**. The RTL is **frozen** at commit `413d3a7`: any later RTL
+change needs a reason from a report, a review or a failing test, recorded in the specification's
+changes from the first plan. Every level has been taken through clock tree, routing and final
+stages to a GDS, and the top's GDS holds both partitions' (runs R11 and R12). Detailed routing
+was capped for this pass, so the GDS still carry routing violations: 3,312 in the lane, 11,664
+in the mask and 209 at the top. Both partitions' sign-off runs end OPEN, with every miss on the
+pending list (run R13). Every open item stands in `signoff/pending` with its reason and figure.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.111 ns, setup at SS with OCV | after the clock tree at ss: lane +6.8 ps, mask +3.8 ps (R07); top -171.4 ps (R09); placed with ideal clocks: top -6.6 ps (R09) | R07, R09, open |
-| Throughput | one operation a cycle | `ops_per_cycle` 1.000, at D = 3, 4, 5 and 6 | R02, R03, R09 |
+| Core clock | 1.111 ns, setup at SS with OCV | after the clock tree at ss: lane +2.6 ps, mask +5.9 ps (R11), top -126.6 ps (R12); routed with the cap, sign-off: lane -133.9 ps, mask -134.0 ps (R13), top -156.2 ps in the flow (R12) | open |
+| Throughput | one operation a cycle | `ops_per_cycle` 1.000, at D = 3, 4, 5 and 6 | R02, R03, R12 |
 | Operand latency | at the south edge by C4 | C4, checked on every bundle by the testbench | R02 |
 | Result to dependent | next cycle, merged | merge-now path, checked at every bypass distance | R02 |
-| Size | about 114,000 cells, 48 macros | placed: 4 x 19,916 lane, 21,871 mask, 13,167 top: 114,702 cells, 48 macros (D = 6) | R09, R10 |
-| Starting utilization | lanes 56%, mask 60% | 55.9%, 59.5% | R10 |
+| Size | about 114,000 cells, 48 macros | routed: 4 x 24,896 lane, 24,236 mask, 17,572 top: 141,392 cells, 48 macros (D = 6) | R11, R12 |
+| Starting utilization | lanes 56%, mask 60% | 55.9%, 59.5% | R10, R13 |
 | Outline | 2:1, long side south | 375.84 x 187.92 um | R05 |
 | Channels | at most 10 um | 8.64 um | R10 |
-| Scan chains | at most 250 flops | lane 216 to 217, mask 181 to 182, top 181 to 217 on `clk` (166 chains) and 146 on `dbg_clk`; all 167 shift correctly on the placed netlists | R08, R10 |
-| SLVT share | at most 28% of cells | lane 0%, mask 0%, top 0.16% (placed) | R10 |
-| Line and branch coverage | 90%, in CI | 100% and 100% at every level, run by `make ci` | R02, R09 |
-| Mutants caught | 85% and 70% (control) | top 100% and 100%, lane 93%, mask 100% and 95% | R02, R09 |
-| Hold | SS and FF, 8 ps uncertainty | after the clock tree at ff: lane -6.6 ps, mask -3.7 ps (R07), top +4.0 ps (R09) | open |
-| Clock-pin slew | 60 ps at typical | lane 45.3 ps, mask 61.9 ps at ss after the tree; typical not measured | R07, open |
-| Static IR drop | 2% per rail (0.4% a partition, 1.6% top) | not run; the top's sources are its bump sites (`signoff/vrf_top.bumps.toml`) | open |
-| Routing, DRC, LVS | clean | detailed routing stopped at 1,564 (lane) and 5,124 (mask) violations | R07, open |
-| Flat timing | SS and FF, every mode | script runs on the placed netlists only (R10); no extracted parasitics yet | open |
+| Scan chains | at most 250 flops | lane 216 to 217, mask 181 to 182 on the routed partitions; top 181 to 217 on `clk` and 146 on `dbg_clk` (placed) | R10, R13 |
+| SLVT share | at most 28% of cells | lane 0.02%, mask 0% (routed), top 1.9% (placed) | R12, R13 |
+| Line and branch coverage | 90%, in CI | 100% and 100% at every level, run by `make ci` | R02, R12 |
+| Mutants caught | 85% and 70% (control) | top 100% and 100%, lane 93%, mask 100% and 95% | R02, R12 |
+| Hold | SS and FF, 8 ps uncertainty | after the clock tree at ff: lane -3.7 ps, mask -1.9 ps (R11), top +4.6 ps (R12); routed without ECO: lane -123.4 ps, mask -13.3 ps, top -28.5 ps | open |
+| Clock-pin slew | 60 ps at typical | sign-off at tt: mask 60.7 ps on 3 pins (R13); own check at tt: lane 451.6 ps on the macro branch's long wire, top 121.8 ps (R12, R13) | open |
+| Static IR drop | 2% per rail (0.4% a partition, 1.6% top) | mask 0.11%, lane 1.45% on VDD (R13); top in R13 | open |
+| Routing, DRC, LVS | clean | capped routes: lane 3,312, mask 11,664, top 209 violations; LVS shorts 120 (lane), 117 (mask) | R11, R12, R13, open |
+| Flat timing | SS and FF, every mode | see R13 | R13 |
 
 The run records are in `runs/`, and the table of runs in `runs/index.rst`. Figures that rest on
 the register-file macros' typical-only timing view are estimates.
@@ -63,10 +63,11 @@ Other targets:
 |---|---|
 | `make synth` | each level's netlist, `build/<level>/synth.v` |
 | `make place` | each level through detailed placement, `build/<level>/3_place.odb` |
-| `make build/<level>/6_final.gds` | a level through clock tree, routing, ECO and fill to its GDS (the top merges the partitions' GDS); no level has reached it yet |
+| `make build/<level>/6_final.gds` | a level through clock tree, routing, ECO and fill to its GDS (the top merges the partitions' GDS); `ROUTE_ITERATIONS=N` caps detailed routing, keeps the database with its violations for the later stages, and leaves out the ECO's repair |
 | `make signoff` | every level to GDS, `signoff run` on each, then `make checks flat-timing scan-shift`; fails where any fails |
 | `make views` | the hand-off views in `build/views`: merged GDS, the top's LEF and Liberty per corner, the assembled netlist, SPEF of each level, the SDC and the pin order |
 | `make checks-placed`, `make scan-shift-placed` | the own checks and the shift simulation on the placed levels |
+| `make checks-cts`, `make checks-partitions` | the own checks on the clock-tree databases, and on the routed partitions before the top is routed |
 | `make bumps-check` | the top's bump sites for the grid analysis against the committed list |
 | `make vectors` | the testbench's stimulus and expected values in `tests/cases/` |
 | `make bench` | the top-level testbench under `signoff` |
