@@ -37,6 +37,8 @@ R12   see rec.  vrf_top    clock tree   -126.6    -806.9   +4.6       \-       \
 R12   see rec.  vrf_top    final        -156.2    -4,827   -28.5      0        209    2,316.3     r12_top_frozen_rtl
 R13   see rec.  vrf_lane   sign-off     -133.9    \-       -123.4     \-       \-     \-          r13_signoff_first_pass
 R13   see rec.  vrf_mask   sign-off     -134.0    \-       -13.3      \-       \-     \-          r13_signoff_first_pass
+R13   see rec.  vrf_top    sign-off     -187.9    \-       -70.1      \-       \-     \-          r13_signoff_first_pass
+R13   see rec.  all        flat timing  -282.3    -214,845 -123.4     \-       \-     \-          r13_signoff_first_pass
 ===== ========= ========== ============ ========= ======== ========== ======== ====== =========== ==========
 
 Areas are placed standard-cell area without macros, taps or fill. Rows marked ``trial`` ran

@@ -27,3 +27,18 @@ vrf_mask,setup_slack_ns,-0.133988
 vrf_mask,synth_cells,22396
 vrf_mask,timed_endpoints,21014
 vrf_mask,wire_length_um,253271
+vrf_top,bench_cycles,1342
+vrf_top,bench_ops_per_cycle,1
+vrf_top,cell_area_um2,2316.27
+vrf_top,core_area_um2,70424.9
+vrf_top,die_area_um2,70627.9
+vrf_top,excepted_endpoints,572
+vrf_top,exceptions,11
+vrf_top,hold_slack_ns,-0.070075
+vrf_top,max_delays_ns,1.111
+vrf_top,period_ns,1.111
+vrf_top,power_mw,408.519
+vrf_top,setup_slack_ns,-0.187879
+vrf_top,synth_cells,8667
+vrf_top,timed_endpoints,15962
+vrf_top,wire_length_um,365691

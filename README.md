@@ -13,8 +13,7 @@ change needs a reason from a report, a review or a failing test, recorded in the
 changes from the first plan. Every level has been taken through clock tree, routing and final
 stages to a GDS, and the top's GDS holds both partitions' (runs R11 and R12). Detailed routing
 was capped for this pass, so the GDS still carry routing violations: 3,312 in the lane, 11,664
-in the mask and 209 at the top. Both partitions' sign-off runs end OPEN, with every miss on the
-pending list (run R13). Every open item stands in `signoff/pending` with its reason and figure.
+in the mask and 209 at the top. Every level has a whole sign-off run (run R13). The partitions' runs end OPEN, with every miss on the pending list, and the top's misses are listed there too. Every open item stands in `signoff/pending` with its reason and figure.
 
 ## Targets and results
 
@@ -28,15 +27,15 @@ pending list (run R13). Every open item stands in `signoff/pending` with its rea
 | Starting utilization | lanes 56%, mask 60% | 55.9%, 59.5% | R10, R13 |
 | Outline | 2:1, long side south | 375.84 x 187.92 um | R05 |
 | Channels | at most 10 um | 8.64 um | R10 |
-| Scan chains | at most 250 flops | lane 216 to 217, mask 181 to 182 on the routed partitions; top 181 to 217 on `clk` and 146 on `dbg_clk` (placed) | R10, R13 |
+| Scan chains | at most 250 flops | lane 216 to 217, mask 181 to 182, top 181 to 217 on `clk` and 146 on `dbg_clk`; all 167 chains (34,810 flops) shift correctly on the routed netlists | R13 |
 | SLVT share | at most 28% of cells | lane 0.02%, mask 0% (routed), top 1.9% (placed) | R12, R13 |
 | Line and branch coverage | 90%, in CI | 100% and 100% at every level, run by `make ci` | R02, R12 |
 | Mutants caught | 85% and 70% (control) | top 100% and 100%, lane 93%, mask 100% and 95% | R02, R12 |
 | Hold | SS and FF, 8 ps uncertainty | after the clock tree at ff: lane -3.7 ps, mask -1.9 ps (R11), top +4.6 ps (R12); routed without ECO: lane -123.4 ps, mask -13.3 ps, top -28.5 ps | open |
 | Clock-pin slew | 60 ps at typical | sign-off at tt: mask 60.7 ps on 3 pins (R13); own check at tt: lane 451.6 ps on the macro branch's long wire, top 121.8 ps (R12, R13) | open |
-| Static IR drop | 2% per rail (0.4% a partition, 1.6% top) | mask 0.11%, lane 1.45% on VDD (R13); top in R13 | open |
+| Static IR drop | 2% per rail (0.4% a partition, 1.6% top) | mask 0.11%, lane 1.45% on VDD, top 3.06% on VDD and 6.26% on VSS from the bump sites | R13, open |
 | Routing, DRC, LVS | clean | capped routes: lane 3,312, mask 11,664, top 209 violations; LVS shorts 120 (lane), 117 (mask) | R11, R12, R13, open |
-| Flat timing | SS and FF, every mode | see R13 | R13 |
+| Flat timing | SS and FF, every mode | func: setup -282.3 ps at ss, hold -123.4 ps at ff; shift: setup met, hold -123.4 ps at ff; all six SPEF files annotated | R13, open |
 
 The run records are in `runs/`, and the table of runs in `runs/index.rst`. Figures that rest on
 the register-file macros' typical-only timing view are estimates.
