@@ -258,7 +258,10 @@ issue register: a 16-way lookup of the slot valid bits and two gate levels. The 
 of R1 is the same 16-way lookup of destination and kind. On the top's first clock tree (run R09) the lookup's
 outputs left 392 ps after the registers' mean clock arrival, and the debug read select carried
 them into ``c1_kind``, whose budget is 200 ps. A debug mask access now waits on the registered
-result grant alone, so the lookup no longer reaches the C1 selects (run R11). ``be`` counts 135 ps of wire, the top's
+result grant alone, so the lookup no longer reaches the C1 selects (run R11). The debug write
+strobes (``wr_even_dbg``, ``wr_odd_dbg``) still miss their 330 ps: after the top's tree of run
+R12 they left 188 ps late, through the field registers' late gated clock, the bypass-tag and
+slot compares and the fan-out to four lanes. That budget is open. ``be`` counts 135 ps of wire, the top's
 buffer and about 145 ps inside the lane (100 um of wire, fan-out to 16 merge-state entries and
 setup).
 
