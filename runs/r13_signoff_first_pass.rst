@@ -37,7 +37,8 @@ Top level
 The top's run (the merged GDS of run R12, 36 minutes, 35 of them in DRC over 145 of 722
 windows) passes gate-level simulation, equivalence, structure, crossings, placement, grid,
 power, corners, parasitics, constraints and exceptions once the shared rows of the old pending
-list are gone. Its misses:
+list are gone. Run again against the new list, it ends ``SIGNOFF OPEN`` with 21 checks passed.
+Its misses:
 
 =========== ==============================================================================
 Check       vrf_top

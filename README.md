@@ -13,7 +13,7 @@ change needs a reason from a report, a review or a failing test, recorded in the
 changes from the first plan. Every level has been taken through clock tree, routing and final
 stages to a GDS, and the top's GDS holds both partitions' (runs R11 and R12). Detailed routing
 was capped for this pass, so the GDS still carry routing violations: 3,312 in the lane, 11,664
-in the mask and 209 at the top. Every level has a whole sign-off run (run R13). The partitions' runs end OPEN, with every miss on the pending list, and the top's misses are listed there too. Every open item stands in `signoff/pending` with its reason and figure.
+in the mask and 209 at the top. Every level has a whole sign-off run, and all three end OPEN, with every miss on the pending list (run R13). Every open item stands in `signoff/pending` with its reason and figure.
 
 ## Targets and results
 
