@@ -209,6 +209,22 @@ synchronizer into ``dbg_clk``. The debug side captures the read data and drops i
 sees the acknowledge, and the core side drops the acknowledge when it sees the request fall. The
 core side abandons an access that it has not made when the request falls first.
 
+A vector write is decided one cycle before it is made, so that ``wr_*_dbg`` and the write enables
+and row that go with them come straight from registers. Decided and made in one cycle, the
+strobes were 188 ps late at the lane pins at the slow corner (run R13). A decision in cycle t
+checks the bypass entries as they will stand in the write cycle. The entry that moves into entry
+D-3 must be empty, and no R1 or L1 stage and no bypass entry up to D-2 may hold the register. The
+result and the load at the pins in cycle t, which are in R1 and L1 during the write, are compared
+with the register through their slots and registered. A hit cancels the strobe in the write
+cycle, and so does an operation in C1. The decision can repeat in the write cycle, so a cancelled
+write is retried at once, and a write that was made is made once more after the same checks.
+The state machine steps to its acknowledge on a write that is made, so the acknowledge rises and
+``iss_hold`` falls on the edge at which the macros take the data. An operation issued in the
+write cycle or later samples its rows after that edge, and the debug side sees the acknowledge
+only through its synchronizer, so nothing that the acknowledge lets through can read the register
+before the write. A write that is not cancelled is made even if the request falls in the write
+cycle.
+
 In test mode (``test_mode`` at 1) the core side ignores the synchronized request, so that scan
 capture can't start an access from the debug side's state.
 

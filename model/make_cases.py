@@ -1080,6 +1080,41 @@ def build_debug(seed):
                 src_c=p.pick_vector(cycle, traffic.reads), pg=p.pick_mask(cycle, traffic.masks),
                 esize=rng.randrange(4), dst=rng.choice(traffic.evens))
         p.exec_op(cycle, op, cycle + 5)
+
+    # The only cycle without an issue has a write of the target at the pins: a load on an even load
+    # slot, or a result on bus 1. The other issues write the other bank. The access must wait until
+    # that write has left the bypass entries, so it lands after it.
+    for target in (61, 60):
+        p.drain()
+        start = p.now
+        index, _ = p.step_at(start)
+        gap = start + 40
+        number = p.command(1, vector_address(target, rng.randrange(8)), rng.getrandbits(64), step=index,
+                           hold_extra=3, in_traffic=True)
+        for cycle in range(start, gap):
+            sources = [p.pick_vector(cycle, traffic.reads) for _ in range(3)]
+            pg = p.pick_mask(cycle, traffic.masks)
+            if target % 2 == 0 and cycle == gap - 6:
+                op = Op(KIND_VEC, src_a=sources[0], src_b=sources[1], src_c=sources[2], dst=target, pg=pg,
+                        esize=rng.randrange(4))
+                p.exec_op(cycle, op, gap, bus=1)
+            elif target % 2 == 0:
+                op = Op(KIND_LOAD, src_c=sources[0], pg=pg, esize=rng.randrange(4),
+                        dst=rng.choice([r for r in traffic.odds if not p.vector_pending(r, cycle + 1)]))
+                p.load_op(cycle, op, cycle + 9)
+            elif cycle == gap - 9:
+                slots = [s for s in range(0, LOAD_SLOTS, 2) if p.slot_free(p.load_intervals, s, cycle, gap)]
+                op = Op(KIND_LOAD, src_c=sources[0], dst=target, pg=pg, esize=rng.randrange(4))
+                p.load_op(cycle, op, gap, slot=rng.choice(slots))
+            else:
+                op = Op(KIND_VEC, src_a=sources[0], src_b=sources[1], src_c=sources[2], pg=pg, esize=rng.randrange(4),
+                        dst=rng.choice([r for r in traffic.evens if not p.vector_pending(r, cycle + 1)]))
+                p.exec_op(cycle, op, cycle + 6)
+        # The block makes the access eight cycles after the gap. It is modelled a little later,
+        # which is equivalent because nothing else touches the target.
+        p.case.commands[number].access_step, _ = p.step_at(gap + 16)
+        p.idle(40)
+        p.case.commands[number].deadline_step = len(p.steps) - 1
     p.readback()
     return p.case
 

@@ -234,6 +234,8 @@ class DebugCommand:
     reset_length: int = 0
     in_traffic: bool = False
     deadline_step: int = -1
+    # Step whose cycle the access is modelled in, when the stimulus leaves the block one cycle for it.
+    access_step: int = -1
     check: int = 0
     expect0: int = 0
     expect1: int = 0
@@ -453,7 +455,9 @@ class Model:
         cycles = {}
         previous = None
         for number, command in enumerate(self.case.commands):
-            if command.trigger_step >= 0:
+            if command.access_step >= 0:
+                cycles[number] = self.step_cycle[command.access_step]
+            elif command.trigger_step >= 0:
                 cycles[number] = self.step_cycle[command.trigger_step]
             elif previous is not None:
                 cycles[number] = cycles[previous]

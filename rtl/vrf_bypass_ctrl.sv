@@ -24,10 +24,10 @@ module vrf_bypass_ctrl
   input  logic [SLOTS-1:0]                match_b,
   input  logic [SLOTS-1:0]                match_c,
 
-  input  logic                            debug_write_even,
-  input  logic                            debug_write_odd,
+  input  logic [LANES-1:0]                debug_write_even,
+  input  logic [LANES-1:0]                debug_write_odd,
   input  logic [5:0]                      debug_row,
-  input  logic [2:0]                      debug_chunk,
+  input  logic                            debug_high_half,
 
   output logic [LANES*BYPASS_DEPTH-1:0]   sel_exec_a,
   output logic [LANES*BYPASS_DEPTH-1:0]   sel_exec_b,
@@ -43,6 +43,8 @@ module vrf_bypass_ctrl
   output logic [7*BYPASS_DEPTH-1:0]       exec_tags,
   output logic [BYPASS_DEPTH-1:0]         load_valid,
   output logic [7*BYPASS_DEPTH-1:0]       load_tags,
+  output logic                            exec_write_next,
+  output logic                            load_write_next,
 
   output logic [2*LANES-1:0]              wr_even_en,
   output logic [5:0]                      wr_even_row,
@@ -74,6 +76,7 @@ module vrf_bypass_ctrl
   logic [SLOTS-1:0] now_slot1;
   logic even_entry;
   logic odd_entry;
+  logic [1:0] debug_half;
 
   // shift the execution and load tag pipelines
   always_ff @(posedge clk) begin
@@ -193,22 +196,24 @@ module vrf_bypass_ctrl
     assign sel_now_c[lane] = now_q[2];
   end
 
-  // drive the bank write ports, the bypass entry before a debug write
+  // tell the debug port whether the write entries will be busy in the next cycle
+  assign exec_write_next = exec_candidate_valid[WRITE_ENTRY];
+  assign load_write_next = load_candidate_valid[WRITE_ENTRY];
+
+  // drive the bank write ports
+  // The debug port checks the write entry one cycle ahead, so its strobes need no gate here.
   assign even_entry = exec_valid[WRITE_ENTRY];
   assign odd_entry = load_valid[WRITE_ENTRY];
   assign wr_even_row = even_entry ? exec_tag_q[WRITE_ENTRY][6:1] : debug_row;
   assign wr_odd_row = odd_entry ? load_tag_q[WRITE_ENTRY][6:1] : debug_row;
+  assign wr_even_dbg = debug_write_even;
+  assign wr_odd_dbg = debug_write_odd;
+
+  assign debug_half = {debug_high_half, ~debug_high_half};
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_write
-    logic debug_lane;
-    logic [1:0] debug_half;
-
-    assign debug_lane = debug_chunk[2:1] == 2'(lane);
-    assign debug_half = {debug_chunk[0], ~debug_chunk[0]};
-    assign wr_even_dbg[lane] = debug_write_even & ~even_entry & debug_lane;
-    assign wr_odd_dbg[lane] = debug_write_odd & ~odd_entry & debug_lane;
-    assign wr_even_en[2*lane +: 2] = even_entry ? 2'b11 : {2{wr_even_dbg[lane]}} & debug_half;
-    assign wr_odd_en[2*lane +: 2] = odd_entry ? 2'b11 : {2{wr_odd_dbg[lane]}} & debug_half;
+    assign wr_even_en[2*lane +: 2] = even_entry ? 2'b11 : {2{debug_write_even[lane]}} & debug_half;
+    assign wr_odd_en[2*lane +: 2] = odd_entry ? 2'b11 : {2{debug_write_odd[lane]}} & debug_half;
   end
 
 endmodule

@@ -21,10 +21,14 @@ module vrf_debug_core
   input  logic                       r1_granted,
   input  logic [BYPASS_DEPTH-1:0]    exec_valid,
   input  logic [7*BYPASS_DEPTH-1:0]  exec_tags,
+  input  logic                       r0_holds_access,
   input  logic                       r1_holds_access,
+  input  logic                       l0_holds_access,
   input  logic                       l1_holds_access,
   input  logic [BYPASS_DEPTH-1:0]    load_valid,
   input  logic [7*BYPASS_DEPTH-1:0]  load_tags,
+  input  logic                       exec_write_next,
+  input  logic                       load_write_next,
   input  logic [31:0]                error_value,
   input  logic [LANES*LANE_BITS-1:0] operand_a,
   input  logic [63:0]                operand_pred,
@@ -32,8 +36,8 @@ module vrf_debug_core
   output logic                       iss_hold,
   output logic                       inject_vector_read,
   output logic                       inject_mask_read,
-  output logic                       debug_write_even,
-  output logic                       debug_write_odd,
+  output logic [LANES-1:0]           debug_write_even,
+  output logic [LANES-1:0]           debug_write_odd,
   output logic                       mask_write,
   output logic                       error_clear,
   output logic [6:0]                 access_register,
@@ -70,11 +74,17 @@ module vrf_debug_core
   logic odd_read_blocked;
   logic even_write_blocked;
   logic odd_write_blocked;
+  logic r1_hit_q;
+  logic l1_hit_q;
+  logic [LANES-1:0] write_even_q;
+  logic [LANES-1:0] write_odd_q;
   logic vector_read_ok;
   logic vector_write_ok;
   logic mask_ok;
   logic waiting;
   logic vector_write;
+  logic [LANES-1:0] write_lane;
+  logic vector_written;
   logic other_access;
   logic read_done;
   logic take_data;
@@ -133,11 +143,15 @@ module vrf_debug_core
   assign odd_read_blocked = load_stage_holds | (|load_holds[WRITE_ENTRY:0]);
 
   // a write waits out every entry that could still forward an older value, and a busy port
-  assign even_write_blocked = exec_stage_holds | (|exec_holds) | exec_valid[WRITE_ENTRY];
-  assign odd_write_blocked = load_stage_holds | (|load_holds) | load_valid[WRITE_ENTRY];
+  // A write is decided one cycle before it is made, so that the strobes into the lanes come
+  // straight from registers. These checks look at the entries as they will stand in the cycle of
+  // the write. The result and load at the pins, which will then be in R1 and L1, and the issue
+  // that will be in C1 cancel the registered strobe instead, to keep the pins off the strobes.
+  assign even_write_blocked = exec_stage_holds | (|exec_holds[BYPASS_DEPTH-2:0]) | exec_write_next;
+  assign odd_write_blocked = load_stage_holds | (|load_holds[BYPASS_DEPTH-2:0]) | load_write_next;
 
   assign vector_read_ok = ~c1_busy & ~(access_register[0] ? odd_read_blocked : even_read_blocked);
-  assign vector_write_ok = ~c1_busy & ~(access_register[0] ? odd_write_blocked : even_write_blocked);
+  assign vector_write_ok = ~(access_register[0] ? odd_write_blocked : even_write_blocked);
   // A mask access waits out every result grant, not only a compare's. The compare flag comes
   // from the slot lookup, which left too little time for the C1 selects into the mask partition.
   assign mask_ok = ~c1_busy & ~c2_busy & ~r1_granted;
@@ -146,12 +160,40 @@ module vrf_debug_core
   assign waiting = (state_q == CORE_WAIT) & request_seen;
   assign inject_vector_read = waiting & vector_target & ~access_write & vector_read_ok;
   assign vector_write = waiting & vector_target & access_write & vector_write_ok;
-  assign debug_write_even = vector_write & ~access_register[0];
-  assign debug_write_odd = vector_write & access_register[0];
   assign inject_mask_read = waiting & mask_target & ~access_write & mask_ok;
   assign mask_write = waiting & mask_target & access_write & mask_ok;
   assign other_access = waiting & other_target;
   assign error_clear = other_access & access_write & (access_register == 7'd127);
+
+  // register the write strobes of the lane that holds the chunk
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_write_lane
+    assign write_lane[lane] = vector_write & (access_chunk[2:1] == 2'(lane));
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      write_even_q <= '0;
+      write_odd_q <= '0;
+    end else begin
+      write_even_q <= write_lane & {LANES{~access_register[0]}};
+      write_odd_q <= write_lane & {LANES{access_register[0]}};
+    end
+  end
+
+  // cancel the strobes for an issue in C1 or a write of the register in R1 or L1
+  always_ff @(posedge clk) begin
+    r1_hit_q <= r0_holds_access;
+    l1_hit_q <= l0_holds_access;
+  end
+
+  assign debug_write_even = write_even_q & {LANES{~(c1_busy | r1_hit_q)}};
+  assign debug_write_odd = write_odd_q & {LANES{~(c1_busy | l1_hit_q)}};
+
+  // step to the acknowledge once a write is made
+  // The decision can repeat in the write cycle, while the state machine still waits. A cancelled
+  // write is then retried, and a write that was made is repeated after the same checks, which is
+  // harmless.
+  assign vector_written = (|debug_write_even) | (|debug_write_odd);
 
   // follow an injected read to its C4
   always_ff @(posedge clk) begin
@@ -171,7 +213,7 @@ module vrf_debug_core
       CORE_WAIT: begin
         if (!request_seen) state_next = CORE_IDLE;
         else if (inject_vector_read || inject_mask_read) state_next = CORE_READ;
-        else if (vector_write || mask_write || other_access) state_next = CORE_ACK;
+        else if (vector_written || mask_write || other_access) state_next = CORE_ACK;
       end
       CORE_READ: begin
         if (read_done) state_next = CORE_ACK;
@@ -217,5 +259,27 @@ module vrf_debug_core
   always_ff @(posedge data_clk) begin
     core_rdata <= read_value;
   end
+
+`ifndef SYNTHESIS
+  // check each registered write against the pipeline in the cycle of the write
+  // The checks start at the first reset, since the strobes hold no known value before it.
+  logic checks_armed = 1'b0;
+  logic even_write_met;
+  logic odd_write_met;
+
+  assign even_write_met = c1_busy | exec_valid[WRITE_ENTRY] | r1_holds_access | (|exec_holds);
+  assign odd_write_met = c1_busy | load_valid[WRITE_ENTRY] | l1_holds_access | (|load_holds);
+
+  always_ff @(posedge clk) begin
+    if (!rst_q) checks_armed <= 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (checks_armed) begin
+      assert (!((|debug_write_even) && even_write_met));
+      assert (!((|debug_write_odd) && odd_write_met));
+    end
+  end
+`endif
 
 endmodule

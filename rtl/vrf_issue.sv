@@ -27,6 +27,11 @@ module vrf_issue
   input  logic [3:0]       res_slot_q,
   input  logic             ld_valid_q,
   input  logic [3:0]       ld_slot_q,
+  input  logic [1:0]       result_grant,
+  input  logic [3:0]       result0_slot,
+  input  logic [3:0]       result1_slot,
+  input  logic             load_valid,
+  input  logic [3:0]       load_slot,
 
   input  logic             inject_vector_read,
   input  logic             inject_mask_read,
@@ -58,6 +63,8 @@ module vrf_issue
   output logic [6:0]       l1_tag,
   output logic             r1_holds_access,
   output logic             l1_holds_access,
+  output logic             r0_holds_access,
+  output logic             l0_holds_access,
 
   output logic             c2_valid,
   output logic             c2_bundle,
@@ -185,6 +192,12 @@ module vrf_issue
 
   assign r1_holds_access = (res_grant_q[0] ^ res_grant_q[1]) & slot_holds_access[res_slot_q];
   assign l1_holds_access = ld_valid_q & load_slot_holds_access[ld_slot_q];
+
+  // find the register in the result and load at the pins, the R1 and L1 of the next cycle
+  // Only a slot select and an AND-OR sit between these pins and the debug port's register, and
+  // either grant counts, to stay inside the pin budgets.
+  assign r0_holds_access = (result_grant[0] & slot_holds_access[result0_slot]) | (result_grant[1] & slot_holds_access[result1_slot]);
+  assign l0_holds_access = load_valid & load_slot_holds_access[load_slot];
 
   // clear the slots of the registered result and load
   for (genvar s = 0; s < SLOTS; s++) begin : g_clear

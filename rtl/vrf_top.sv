@@ -97,6 +97,8 @@ module vrf_top
   logic [6:0] l1_tag;
   logic r1_holds_access;
   logic l1_holds_access;
+  logic r0_holds_access;
+  logic l0_holds_access;
   logic c2_valid;
   logic c2_bundle;
   logic c2_load;
@@ -124,6 +126,8 @@ module vrf_top
   logic [7*BYPASS_DEPTH-1:0] exec_tags;
   logic [BYPASS_DEPTH-1:0] load_valid_entries;
   logic [7*BYPASS_DEPTH-1:0] load_tags;
+  logic exec_write_next;
+  logic load_write_next;
   logic [2*LANES-1:0] wr_even_en;
   logic [5:0] wr_even_row;
   logic [LANES-1:0] wr_even_dbg;
@@ -139,8 +143,8 @@ module vrf_top
   logic [63:0] core_rdata;
   logic inject_vector_read;
   logic inject_mask_read;
-  logic debug_write_even;
-  logic debug_write_odd;
+  logic [LANES-1:0] debug_write_even;
+  logic [LANES-1:0] debug_write_odd;
   logic debug_mask_write;
   logic error_clear;
   logic [6:0] access_register;
@@ -219,6 +223,11 @@ module vrf_top
     .res_slot_q(res_slot_q),
     .ld_valid_q(ld_valid_q),
     .ld_slot_q(ld_slot_q),
+    .result_grant(result_grant),
+    .result0_slot(result0_slot),
+    .result1_slot(result1_slot),
+    .load_valid(load_valid),
+    .load_slot(load_slot),
     .inject_vector_read(inject_vector_read),
     .inject_mask_read(inject_mask_read),
     .inject_register(access_register),
@@ -247,6 +256,8 @@ module vrf_top
     .l1_tag(l1_tag),
     .r1_holds_access(r1_holds_access),
     .l1_holds_access(l1_holds_access),
+    .r0_holds_access(r0_holds_access),
+    .l0_holds_access(l0_holds_access),
     .c2_valid(c2_valid),
     .c2_bundle(c2_bundle),
     .c2_load(c2_load),
@@ -285,7 +296,7 @@ module vrf_top
     .debug_write_even(debug_write_even),
     .debug_write_odd(debug_write_odd),
     .debug_row(access_register[6:1]),
-    .debug_chunk(access_chunk),
+    .debug_high_half(access_chunk[0]),
     .sel_exec_a(sel_exec_a),
     .sel_exec_b(sel_exec_b),
     .sel_exec_c(sel_exec_c),
@@ -299,6 +310,8 @@ module vrf_top
     .exec_tags(exec_tags),
     .load_valid(load_valid_entries),
     .load_tags(load_tags),
+    .exec_write_next(exec_write_next),
+    .load_write_next(load_write_next),
     .wr_even_en(wr_even_en),
     .wr_even_row(wr_even_row),
     .wr_even_dbg(wr_even_dbg),
@@ -343,10 +356,14 @@ module vrf_top
     .r1_granted(r1_granted),
     .exec_valid(exec_valid),
     .exec_tags(exec_tags),
+    .r0_holds_access(r0_holds_access),
     .r1_holds_access(r1_holds_access),
+    .l0_holds_access(l0_holds_access),
     .l1_holds_access(l1_holds_access),
     .load_valid(load_valid_entries),
     .load_tags(load_tags),
+    .exec_write_next(exec_write_next),
+    .load_write_next(load_write_next),
     .error_value(error_value),
     .operand_a(operand_a),
     .operand_pred(operand_pred),
