@@ -40,8 +40,15 @@ place: $(foreach level,$(LEVELS),build/$(level)/3_place.odb)
 
 PARTITION_VIEWS = $(foreach part,$(PARTITIONS),build/$(part)/abstract/$(part).lef build/$(part)/abstract/$(part)_ss.lib build/$(part)/abstract/$(part)_tt.lib build/$(part)/abstract/$(part)_ff.lib)
 
-# the top reads the partitions' abstracts and timing views in every stage
-build/vrf_top/1_floorplan.odb build/vrf_top/3_gpl.odb build/vrf_top/3_place.odb: $(PARTITION_VIEWS)
+# The top is placed, clocked and routed on the partitions' views, or on a copy of them that
+# VIEW_DIR names (VIEW_DIR/BLOCK), so that a partition can be routed again meanwhile. Its ECO
+# and final stages always read the partitions' current views.
+ifdef VIEW_DIR
+TOP_VIEWS = $(foreach part,$(PARTITIONS),$(VIEW_DIR)/$(part)/$(part).lef $(VIEW_DIR)/$(part)/$(part)_ss.lib $(VIEW_DIR)/$(part)/$(part)_tt.lib $(VIEW_DIR)/$(part)/$(part)_ff.lib)
+else
+TOP_VIEWS = $(PARTITION_VIEWS)
+endif
+build/vrf_top/1_floorplan.odb build/vrf_top/3_gpl.odb build/vrf_top/3_place.odb: $(TOP_VIEWS)
 
 build/%/1_floorplan.odb: build/%/synth.v flow/scripts/floorplan.tcl flow/scripts/flowdb.py flow/scripts/place_macros.py flow/scripts/place_pins.py flow/scripts/scan_swap.py $$(call FLOW_COMMON,$$*) $$(call SDC_FILES,$$*)
 	$(STAGE) --name $*-floorplan --inputs $^ --outputs $@ --log build/$*/logs/1_floorplan.log -- \

@@ -22,9 +22,15 @@ build/%/5_1_global.odb: build/%/4_cts.odb $$(call ROUTE_FILES,$$*)
 # so the next run routes it again. The ECO then makes no repair, and sign-off's DRC judges
 # what is left.
 ROUTE_ITERATIONS ?=
+
+# The mask's detailed routing runs on eight threads. A run repeats exactly only at the same
+# count, so each level's count is fixed here.
+ROUTE_THREADS_vrf_lane = $(THREADS)
+ROUTE_THREADS_vrf_mask = 8
 build/%/5_route.odb: build/%/5_1_global.odb $$(call ROUTE_FILES,$$*)
 	$(STAGE) --name $*-detail_route --inputs $^ --outputs $@ --log build/$*/logs/5_route.log -- \
-	  env LEVEL=$* ROUTE_STEP=detail ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) $(OPENROAD) flow/scripts/route.tcl \
+	  env LEVEL=$* ROUTE_STEP=detail ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) THREADS=$(ROUTE_THREADS_$*) \
+	  openroad -no_init -threads $(ROUTE_THREADS_$*) -exit flow/scripts/route.tcl \
 	  $(if $(ROUTE_ITERATIONS),|| test -f $@)
 
 # timing repair on the routed wires

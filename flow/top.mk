@@ -7,18 +7,11 @@ top-route: build/vrf_top/5_route.odb
 top-eco: build/vrf_top/6_1_eco.odb
 top-final: build/vrf_top/6_final.gds
 
-# The top reads the partitions' routed views. VIEW_DIR points the flow at a copy of them
-# (VIEW_DIR/BLOCK), which then stands in the prerequisites too.
-ifdef VIEW_DIR
-TOP_VIEWS = $(foreach part,$(PARTITIONS),$(VIEW_DIR)/$(part)/$(part).lef $(VIEW_DIR)/$(part)/$(part)_ss.lib $(VIEW_DIR)/$(part)/$(part)_tt.lib $(VIEW_DIR)/$(part)/$(part)_ff.lib)
-else
-TOP_VIEWS = $(PARTITION_VIEWS)
-endif
-
 # The partitions' GDS is merged into the top's. An empty TOP_PARTITION_GDS leaves them as
 # empty cells, which serves only as a trial of the merge.
 TOP_PARTITION_GDS ?= $(foreach part,$(PARTITIONS),build/$(part)/6_final.gds)
 TOP_FLOW = $(call FLOW_COMMON,vrf_top) $(call SDC_FILES,vrf_top) $(TOP_VIEWS)
+TOP_FINAL_FLOW = $(call FLOW_COMMON,vrf_top) $(call SDC_FILES,vrf_top) $(PARTITION_VIEWS)
 
 # clock tree, balanced against the partitions' insertion delay
 build/vrf_top/4_cts.odb: build/vrf_top/3_place.odb flow/scripts/top_cts.tcl $(TOP_FLOW)
@@ -37,12 +30,12 @@ build/vrf_top/5_route.odb: build/vrf_top/5_1_global.odb flow/scripts/top_route.t
 	  $(if $(ROUTE_ITERATIONS),|| test -f $@)
 
 # timing repair on the routed wires
-build/vrf_top/6_1_eco.odb: build/vrf_top/5_route.odb flow/scripts/top_eco.tcl $(TOP_FLOW)
+build/vrf_top/6_1_eco.odb: build/vrf_top/5_route.odb flow/scripts/top_eco.tcl $(TOP_FINAL_FLOW)
 	$(STAGE) --name vrf_top-eco --inputs $^ --outputs $@ --log build/vrf_top/logs/6_1_eco.log -- \
-	  env LEVEL=vrf_top ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) $(OPENROAD) flow/scripts/top_eco.tcl
+	  env LEVEL=vrf_top VIEW_DIR= ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) $(OPENROAD) flow/scripts/top_eco.tcl
 
 # fill, final views and the merged GDS
 TOP_FINAL = build/vrf_top/6_final.odb build/vrf_top/6_final.def build/vrf_top/6_final.v build/vrf_top/6_final.gds build/vrf_top/6_final.spef
-$(TOP_FINAL) &: build/vrf_top/6_1_eco.odb flow/scripts/top_final.tcl flow/scripts/layout_picture.py $(TOP_FLOW) $(TOP_PARTITION_GDS)
+$(TOP_FINAL) &: build/vrf_top/6_1_eco.odb flow/scripts/top_final.tcl flow/scripts/layout_picture.py $(TOP_FINAL_FLOW) $(TOP_PARTITION_GDS)
 	$(STAGE) --name vrf_top-final --inputs $^ --outputs $(TOP_FINAL) --log build/vrf_top/logs/6_final.log -- \
-	  env LEVEL=vrf_top PARTITION_GDS="$(TOP_PARTITION_GDS)" $(OPENROAD) flow/scripts/top_final.tcl
+	  env LEVEL=vrf_top VIEW_DIR= PARTITION_GDS="$(TOP_PARTITION_GDS)" $(OPENROAD) flow/scripts/top_final.tcl

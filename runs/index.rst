@@ -39,8 +39,11 @@ R13   see rec.  vrf_lane   sign-off     -133.9    \-       -123.4     \-       \
 R13   see rec.  vrf_mask   sign-off     -134.0    \-       -13.3      \-       \-     \-          r13_signoff_first_pass
 R13   see rec.  vrf_top    sign-off     -187.9    \-       -70.1      \-       \-     \-          r13_signoff_first_pass
 R13   see rec.  all        flat timing  -282.3    -214,845 -123.4     \-       \-     \-          r13_signoff_first_pass
+R14   trial     vrf_lane   detail route \-        \-       \-         0        4,046  \-          r14_routing_trials
+R14   trial     vrf_mask   detail route \-        \-       \-         0        29,828 \-          r14_routing_trials
 ===== ========= ========== ============ ========= ======== ========== ======== ====== =========== ==========
 
 Areas are placed standard-cell area without macros, taps or fill. Rows marked ``trial`` ran
-outside ``make``, on copies of the R04 placements, and their overflow is that of a trial global
-route.
+outside ``make``: R06 on copies of the R04 placements, with the overflow of a trial global
+route, and R14 from the floorplan with changed settings, stopped after a few iterations of
+detailed routing (lane after iteration 3, mask after iteration 0).

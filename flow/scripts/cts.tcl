@@ -300,6 +300,16 @@ if {$detours} {
   set_placement_padding -instances [get_cells detour_*] -left 2 -right 2
 }
 
+# Repair the enable and scan-enable nets that the gate copies joined after design repair,
+# with scan_en's case analysis lifted as in the placement stage.
+if {$gate_copies} {
+  estimate_parasitics -placement
+  set constant_ports [get_ports -quiet {scan_en test_mode}]
+  unset_case_analysis $constant_ports
+  repair_design
+  set_case_analysis 0 $constant_ports
+}
+
 # Build the tree. The tree builder moves clock gates toward its own branches, which put
 # some gates in one channel and their registers in the other, so the gates are locked.
 set gates {}
@@ -346,6 +356,36 @@ while {[llength $frontier]} {
 }
 puts "found [llength $leaf_buffers] leaf buffers above plain registers"
 
+# Feed a far clock load through repeaters spaced clock_repeat_distance apart on the
+# straight line from its driver, taking it off the net. The macros' buffers are fed from
+# high in the tree, and one of the lane's wires came out 452 ps slow at tt with the
+# balancing buffer at its far end (run R13).
+proc repeat_clock_wire {net load prefix} {
+  global clock_repeat_distance macro_clock_buffer
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return 0
+  }
+  lassign [pin_center $driver] x0 y0
+  lassign [pin_center $load] x1 y1
+  set step [ord::microns_to_dbu $clock_repeat_distance]
+  set count [expr {int((abs($x1 - $x0) + abs($y1 - $y0)) / $step)}]
+  if {$count < 1} {
+    return 0
+  }
+  # from the load back to the driver, each repeater driving the one after it
+  set downstream [list $load]
+  for {set index $count} {$index >= 1} {incr index -1} {
+    set fraction [expr {double($index) / ($count + 1)}]
+    set x [expr {$x0 + $fraction * ($x1 - $x0)}]
+    set y [expr {$y0 + $fraction * ($y1 - $y0)}]
+    set repeater [add_buffer $macro_clock_buffer ${prefix}_$index $net $downstream $x $y]
+    set downstream [list [$repeater findITerm A]]
+  }
+  puts "[[$load getInst] getName]/[[$load getMTerm] getName]: $count clock repeaters from [$net getName]"
+  return $count
+}
+
 # Give each macro a buffer of its own beside its clock pins. The register tree reaches the
 # macro rows by long wires, so a macro fed beside its nearest leaf buffer came out up to
 # 50 ps late. The buffer is fed a few levels higher instead, which clocks the macro early,
@@ -376,8 +416,9 @@ dict for {name pins} $macros {
     }
     set source [[[$driver getInst] findITerm A] getNet]
   }
-  add_buffer $macro_clock_buffer clkbuf_macro_[string map {. _} $name] $source $pins $x $y
+  set macro_buffer [add_buffer $macro_clock_buffer clkbuf_macro_[string map {. _} $name] $source $pins $x $y]
   puts "$name: clocked from [$source getName], [ord::dbu_to_microns $best] um from [$nearest getName]"
+  repeat_clock_wire $source [$macro_buffer findITerm A] clkrep_[string map {. _} $name]
 }
 
 # legalize the tree's buffers

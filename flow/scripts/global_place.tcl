@@ -35,7 +35,10 @@ if {[dict exists $level_plan fences]} {
 }
 
 # place with timing and routability driving the cell density
-set place_args [list -density $place_density -pad_left 1 -pad_right 1]
+if {![info exists place_padding]} {
+  set place_padding 1
+}
+set place_args [list -density $place_density -pad_left $place_padding -pad_right $place_padding]
 if {$timing_driven} {
   lappend place_args -timing_driven
 }

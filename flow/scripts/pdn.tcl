@@ -73,13 +73,17 @@ if {[dict exists $level_plan straps]} {
     -offset [dict get $straps offset] \
     -extend_to_boundary
   add_pdn_connect -grid core -layers {M1 M2}
-  add_pdn_connect -grid core -layers {M2 M5}
+  # Stacks from the rails to the straps span the strap's width in V2 and V3, and their M3
+  # pads then close 6 vertical tracks at every strap. A stack carries microamperes, so
+  # stack_columns cuts a row are enough and leave the tracks to the router.
+  add_pdn_connect -grid core -layers {M2 M5} -max_columns $stack_columns
 
   # macro grid: the M5 straps cross the macros' M4 stripes
   if {[dict exists $level_plan macros]} {
+    lassign $macro_grid_halo grid_halo_x grid_halo_y
     define_pdn_grid -macro -name macros -voltage_domains CORE \
       -cells [dict get $level_plan macros master] \
-      -halo "$halo_x $halo_y $halo_x $halo_y"
+      -halo "$grid_halo_x $grid_halo_y $grid_halo_x $grid_halo_y"
     add_pdn_connect -grid macros -layers $macro_grid_layers
   }
 } else {
@@ -98,15 +102,20 @@ if {[dict exists $level_plan straps]} {
       -offset [dict get $straps offset]
   }
   add_pdn_connect -grid core -layers {M1 M2}
-  add_pdn_connect -grid core -layers {M2 M7}
+  # The stacks from the rails to M7 hold V6 arrays across the M7 strap's width, whose cuts
+  # stood 34 nm apart against the 45 nm of V6.S.1-2-3 (22,103 markers in run R13), so they
+  # take the partition grid's cut pitch too. They carry little current, so they are kept
+  # narrow as in the partitions.
+  add_pdn_connect -grid core -layers {M2 M7} -cut_pitch $cut_pitch_m6_m7 -max_columns $stack_columns
   add_pdn_connect -grid core -layers {M7 M8}
   add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 
   # Partition grid: M6 straps cross each partition and land on its M5 supply pins. They stay
   # off the strips and channels, where a strap would cover a rail of the other net and cut
   # that rail's stacks to M7.
+  lassign $partition_grid_halo grid_halo_x grid_halo_y
   define_pdn_grid -macro -name partitions -voltage_domains CORE -cells $block_levels \
-    -grid_over_boundary -halo "$halo_x $halo_y $halo_x $halo_y"
+    -grid_over_boundary -halo "$grid_halo_x $grid_halo_y $grid_halo_x $grid_halo_y"
   foreach straps [dict get $grid partition_straps] {
     add_pdn_stripe -grid partitions -layer [dict get $straps layer] \
       -width [dict get $straps width] \

@@ -17,6 +17,12 @@ set plan_file [file join [file dirname [info script]] .. plan.json]
 set plan [json::json2dict [read [open $plan_file]]]
 set level_plan [dict get $plan levels $level]
 source [file join [file dirname [info script]] .. settings $level.tcl]
+# A trial names a file of changed settings in SETTINGS_TRIAL, read after the level's own.
+# The committed flow never sets it; the records name the trial file where one was used.
+if {[info exists ::env(SETTINGS_TRIAL)] && $::env(SETTINGS_TRIAL) ne ""} {
+  puts "reading trial settings $::env(SETTINGS_TRIAL)"
+  source $::env(SETTINGS_TRIAL)
+}
 
 # cells the flow may use
 set lvt_suffix _ASAP7_75t_L

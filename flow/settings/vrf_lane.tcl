@@ -7,10 +7,17 @@ set macro_halo {1.08 1.08}
 # power grid
 set tap_distance 25
 set followpin_width 0.018
+set stack_columns 1
 set macro_grid_layers {M4 M5}
+# The core grid keeps this far off the macros. At the rows' own 1.08 um the rails beside the
+# macro rows lost half their stacks, and the clock root there saw 1.45% of drop (run R13).
+set macro_grid_halo {0.5 0.5}
 
 # placement
-set place_density 0.68
+# Density a little over the utilization, so that the placer spreads the cells evenly. At 0.68
+# the channel mouths below the macro rows packed tight and detailed routing began at 22,338
+# violations, against 17,526 at 0.62 (run R14).
+set place_density 0.62
 set timing_driven 1
 set detail_padding 1
 set routability_driven 1
@@ -26,6 +33,8 @@ set clock_cluster_size 20
 set clock_cluster_diameter 25
 set macro_clock_buffer BUFx16f_ASAP7_75t_L
 set macro_clock_levels 3
+# repeaters on a macro buffer's feed, one every this many um
+set clock_repeat_distance 40
 set clock_balance_buffer BUFx4_ASAP7_75t_L
 set clock_balance_tolerance 12
 set clock_balance_rounds 4

@@ -7,6 +7,7 @@ set macro_halo {1.08 1.08}
 # power grid
 set tap_distance 25
 set followpin_width 0.018
+set stack_columns 1
 
 # placement
 set place_density 0.7

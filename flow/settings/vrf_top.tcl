@@ -5,10 +5,15 @@
 # blockage, and the cells on it drew their supply along the rail from the channels.
 set core_margin {0.0 0.27}
 set macro_halo {0.0 0.27}
+# The partition grid keeps the core grid this far off the partitions. At the rows' own 0.27 um
+# it cut the stacks of the first VSS rail beside a partition (6 of 49 on the north strip),
+# and the clock buffers on that rail saw 6.26% of drop (run R13).
+set partition_grid_halo {0.0 0.1}
 
 # power grid
 set tap_distance 25
 set followpin_width 0.018
+set stack_columns 2
 set cut_pitch_m6_m7 {0.34 0.08}
 set cut_pitch_m8_m9 0.114
 
