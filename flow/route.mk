@@ -19,8 +19,8 @@ build/%/5_1_global.odb: build/%/4_cts.odb $$(call ROUTE_FILES,$$*)
 
 # ROUTE_ITERATIONS ends the detailed router early. The database is then written with its
 # violations and the later stages run on it, to try them out, but the stage gets no stamp,
-# so the next run routes it again. The ECO then makes no repair, and sign-off's DRC judges
-# what is left.
+# so the next run routes it again. The ECO makes no repair on a route that ends with
+# violations, and sign-off's DRC judges what is left.
 ROUTE_ITERATIONS ?=
 
 # The mask's detailed routing runs on eight threads. A run repeats exactly only at the same

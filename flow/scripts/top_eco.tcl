@@ -49,11 +49,18 @@ report_checks -path_delay min -scenes ff -group_path_count 5 -format full_clock_
 report_checks -path_delay max -scenes ss -group_path_count 5 -format full_clock_expanded \
   -fields {slew cap input_pins fanout} -digits 1 > $report_dir/eco_setup_ss_before.rpt
 
-# A database routed with an iteration cap still has open nets, which the incremental global
-# router can't rebuild, so it is kept as it is, without repair.
-set capped [expr {[info exists ::env(ROUTE_ITERATIONS)] && $::env(ROUTE_ITERATIONS) ne ""}]
+# A database that detailed routing left with violations, as an iteration cap does, still has
+# open nets, which the incremental global router can't rebuild (RSZ-0074 in the mask), so it
+# is kept as it is, without repair.
+set capped 0
+set route_report $report_dir/route_drc.rpt
+if {[file exists $route_report]} {
+  set handle [open $route_report]
+  set capped [regexp -all -line {^violation type} [read $handle]]
+  close $handle
+}
 if {$capped} {
-  puts "routed with an iteration cap: no repair"
+  puts "detailed routing left $capped violations: no repair"
 }
 set repaired 0
 set swapped 0

@@ -62,7 +62,7 @@ Other targets:
 |---|---|
 | `make synth` | each level's netlist, `build/<level>/synth.v` |
 | `make place` | each level through detailed placement, `build/<level>/3_place.odb` |
-| `make build/<level>/6_final.gds` | a level through clock tree, routing, ECO and fill to its GDS (the top merges the partitions' GDS); `ROUTE_ITERATIONS=N` caps detailed routing, keeps the database with its violations for the later stages, and leaves out the ECO's repair |
+| `make build/<level>/6_final.gds` | a level through clock tree, routing, ECO and fill to its GDS (the top merges the partitions' GDS); `ROUTE_ITERATIONS=N` caps detailed routing, keeps the database with its violations for the later stages; the ECO repairs only a route without violations |
 | `make signoff` | every level to GDS, `signoff run` on each, then `make checks flat-timing scan-shift`; fails where any fails |
 | `make views` | the hand-off views in `build/views`: merged GDS, the top's LEF and Liberty per corner, the assembled netlist, SPEF of each level, the SDC and the pin order |
 | `make checks-placed`, `make scan-shift-placed` | the own checks and the shift simulation on the placed levels |
