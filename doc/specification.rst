@@ -225,6 +225,15 @@ only through its synchronizer, so nothing that the acknowledge lets through can 
 before the write. A write that is not cancelled is made even if the request falls in the write
 cycle.
 
+A mask read is decided one cycle before it is injected in the same way, so that the flag that
+drives the C1 selects into the mask partition comes straight from a register. Decided and
+injected in one cycle, the selects missed the budget of the mask partition's C1 inputs at the slow
+corner. A decision needs C1 to be empty, so C2 is empty in the read cycle. An operation in C1 or
+a granted result in the read cycle cancels the read, and the decision is made again. The state
+machine steps to its read state only on a read that is injected, so ``read_done`` follows that
+read to its C4. Like a write, a read that is not cancelled is injected even if the request falls
+in its cycle, and its data is then not taken.
+
 In test mode (``test_mode`` at 1) the core side ignores the synchronized request, so that scan
 capture can't start an access from the debug side's state.
 

@@ -1081,6 +1081,44 @@ def build_debug(seed):
                 esize=rng.randrange(4), dst=rng.choice(traffic.evens))
         p.exec_op(cycle, op, cycle + 5)
 
+    # A mask read under the same scheduler. Every cycle without an issue is followed by one, so each read
+    # that is decided is cancelled. A read injected beside an issue would replace its Pg and element size.
+    for target in mask_targets[:2]:
+        p.drain()
+        start = p.now
+        index, _ = p.step_at(start)
+        number = p.command(0, mask_address(target), step=index, hold_extra=3, in_traffic=True)
+        for count in range(40):
+            cycle = start + 2 * count
+            sources = [p.pick_vector(cycle, traffic.reads) for _ in range(3)]
+            op = Op(KIND_VEC, src_a=sources[0], src_b=sources[1], src_c=sources[2],
+                    pg=p.pick_mask(cycle, traffic.masks), esize=rng.randrange(1, 4),
+                    dst=rng.choice([r for r in traffic.evens if not p.vector_pending(r, cycle + 1)]))
+            p.exec_op(cycle, op, cycle + 6)
+        p.idle(40)
+        p.case.commands[number].deadline_step = len(p.steps) - 1
+
+    # Sixteen mask writes back to back under a scheduler that issues in every other cycle of the first
+    # nine of each thirteen. Each write must be made in the first cycle that allows it and step straight
+    # to the acknowledge. The deadline lies about twenty cycles after the last acknowledge of the block
+    # as it stands, so it must be set again if the handshake's timing changes. Writes that also pass
+    # through the read state, three cycles each, miss it by about as much.
+    p.drain()
+    start = p.now
+    index, _ = p.step_at(start)
+    for count in range(16):
+        number = p.command(1, mask_address(mask_targets[count % len(mask_targets)]), rng.getrandbits(64), step=index,
+                           hold_extra=3, in_traffic=True)
+    for cycle in range(start, start + 60 * 13):
+        if (cycle - start) % 13 > 8 or (cycle - start) % 2:
+            p.step_at(cycle)
+            continue
+        sources = [p.pick_vector(cycle, traffic.reads) for _ in range(3)]
+        op = Op(KIND_VEC, src_a=sources[0], src_b=sources[1], src_c=sources[2], pg=p.pick_mask(cycle, traffic.masks),
+                esize=rng.randrange(4), dst=rng.choice([r for r in traffic.evens if not p.vector_pending(r, cycle + 1)]))
+        p.exec_op(cycle, op, cycle + 5)
+    p.case.commands[number].deadline_step = index + 632
+
     # The only cycle without an issue has a write of the target at the pins: a load on an even load
     # slot, or a result on bus 1. The other issues write the other bank. The access must wait until
     # that write has left the bypass entries, so it lands after it.

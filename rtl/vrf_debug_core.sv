@@ -81,6 +81,8 @@ module vrf_debug_core
   logic vector_read_ok;
   logic vector_write_ok;
   logic mask_ok;
+  logic mask_read_next;
+  logic mask_read_q;
   logic waiting;
   logic vector_write;
   logic [LANES-1:0] write_lane;
@@ -160,10 +162,23 @@ module vrf_debug_core
   assign waiting = (state_q == CORE_WAIT) & request_seen;
   assign inject_vector_read = waiting & vector_target & ~access_write & vector_read_ok;
   assign vector_write = waiting & vector_target & access_write & vector_write_ok;
-  assign inject_mask_read = waiting & mask_target & ~access_write & mask_ok;
   assign mask_write = waiting & mask_target & access_write & mask_ok;
   assign other_access = waiting & other_target;
   assign error_clear = other_access & access_write & (access_register == 7'd127);
+
+  // decide a mask read one cycle ahead
+  // The read flag drives every C1 select into the mask partition, so it comes from a register.
+  // A decision needs C1 empty, which leaves C2 empty in the read cycle. An issue in C1 or a
+  // granted result in the read cycle cancels the read, and the decision is then made again.
+  // No decision is made in the cycle of a read, to avoid reading twice.
+  assign mask_read_next = waiting & mask_target & ~access_write & ~c1_busy & ~inject_mask_read;
+
+  always_ff @(posedge clk) begin
+    if (!rst_q) mask_read_q <= 1'b0;
+    else mask_read_q <= mask_read_next;
+  end
+
+  assign inject_mask_read = mask_read_q & ~(c1_busy | r1_granted);
 
   // register the write strobes of the lane that holds the chunk
   for (genvar lane = 0; lane < LANES; lane++) begin : g_write_lane
@@ -261,7 +276,7 @@ module vrf_debug_core
   end
 
 `ifndef SYNTHESIS
-  // check each registered write against the pipeline in the cycle of the write
+  // check each registered write and mask read against the pipeline in its own cycle
   // The checks start at the first reset, since the strobes hold no known value before it.
   logic checks_armed = 1'b0;
   logic even_write_met;
@@ -278,6 +293,7 @@ module vrf_debug_core
     if (checks_armed) begin
       assert (!((|debug_write_even) && even_write_met));
       assert (!((|debug_write_odd) && odd_write_met));
+      assert (!(inject_mask_read && (c1_busy || c2_busy || r1_granted)));
     end
   end
 `endif
