@@ -69,6 +69,14 @@ Four later changes came from the layout runs (run R11):
 * The mask partition's reset register is kept apart from the top's. Synthesis had merged the
   two, so the partition's reset hung on the top's reset net.
 
+Two more came after RTL freeze, from the sign-off run of the top (run R13). Both are described
+under Debug access.
+
+* A debug vector write is decided one cycle before it is made, and the lanes' write strobes come
+  from registers. The decision through the slot lookup had left the strobes 187.9 ps late.
+* A debug mask read is decided one cycle before it is injected, and the C1 selects take their
+  control from a register. The state decode had left ``c1_pd`` 177.8 ps late.
+
 Pipeline
 --------
 

@@ -10,7 +10,9 @@ result and load return as a merge under the byte enables of its operation.
 
 The design is **not signed off**. The RTL is **frozen** at commit `413d3a7`: any later RTL
 change needs a reason from a report, a review or a failing test, recorded in the specification's
-changes from the first plan. Every level has been taken through clock tree, routing and final
+changes from the first plan. Two have been made since, both for setup misses of run R13 in the
+debug access: the vector write strobes into the lanes (`94c4581`) and the mask read's control of
+the C1 selects (`9bc1dd4`). Every level has been taken through clock tree, routing and final
 stages to a GDS, and the top's GDS holds both partitions' (runs R11 and R12). Detailed routing
 was capped for this pass, so the GDS still carry routing violations: 3,312 in the lane, 11,664
 in the mask and 209 at the top. Every level has a whole sign-off run, and all three end OPEN, with every miss on the pending list (run R13). Every open item stands in `signoff/pending` with its reason and figure.
