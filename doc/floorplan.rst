@@ -180,7 +180,9 @@ that are left: the south strip, the north strip, the four channels and the two e
 The rows run over the whole core and are cut at the partitions' outlines, with one row (0.27 um)
 of halo above and below each partition and none beside it. A rail on a partition's north or south
 edge gets no stack to M7, because the stack would reach into the partition's blockage, and the
-cells on it drew their supply along the rail from the nearest channel. A partition's rows lie on
+cells on it drew their supply along the rail from the nearest channel. The power grid keeps off
+the partitions by 0.1 um only, so that the first rail of the rows beside them has its stacks (run
+R14). A partition's rows lie on
 the same 0.27 um grid and start with the same orientation, so a top rail that meets a partition
 rail at its west or east edge carries the same net.
 
@@ -284,11 +286,15 @@ Item                                        Lane logic   Lane, over   Mask
 =========================================== ============ ============ ===========
 Current density (uA/um2)                    4.7          17.0         5.8
 Rails between straps, 3.888 um              0.13 mV      \-           0.17 mV
-Via stack M2 to M5 (19 ohm)                 0.19 mV      \-           0.23 mV
+Via stack M2 to M5 (46 ohm)                 0.46 mV      \-           0.56 mV
 M4 stripe to strap (36 vias a net)          \-           0.65 mV      \-
 M5 strap between M6 crossings, 7.776 um     0.29 mV      1.07 mV      0.37 mV
-Total                                       0.61 mV      1.72 mV      0.77 mV
+Total                                       0.88 mV      1.72 mV      1.10 mV
 =========================================== ============ ============ ===========
+
+The stacks from the rails to the straps have one cut a row. Arrays as wide as the strap closed
+six M3 tracks at every strap for a current of a few microamperes a stack (run R14). The core grid
+keeps 0.5 um off the macros, so that the rails under the macro rows keep their stacks.
 
 The macros set the strap width: with straps of 0.12 um the drop over a macro would be 2.6 mV.
 These figures are estimates. The partition's own sign-off feeds the whole strap as a pin and so
@@ -316,8 +322,9 @@ The pitch is that of one net's straps. M6 crosses every partition with each net 
 apart and lands on the partition's M5 supply pins by vias at every crossing. M6 stays off the
 strips and channels because a strap wide enough for the current always covers a rail of the
 other net, whose stacks to M7 it would cut. The rails there reach M7 through stacks under the M7
-straps instead. The M6 to M7 vias use a cut pitch of 0.34 by 0.08 um and the M8 to M9 vias one of
-0.114 um, because the default via arrays break the cut spacing rules. M8 and M9 have no
+straps instead. The M6 to M7 vias, in the partition grid and in the stacks from the rails, use a cut pitch of
+0.34 by 0.08 um and the M8 to M9 vias one of 0.114 um, because the default via arrays break the
+cut spacing rules. The stacks from the rails have two cuts a row. M8 and M9 have no
 resistance in the platform, so the power-grid stage sets them to 8.4 and 8.9 ohm/um at their
 0.04 um minimum width (0.34 and 0.36 ohm per square) before it checks the grid.
 
@@ -357,7 +364,7 @@ straps are kept at 1.6 um so that the estimate stays near a quarter of the share
 sheet model spreads the current evenly and leaves out the crowding around each pad, which only
 the sign-off run with the bump sites as sources shows. M6 and M7 take the widest width of their
 layers' width tables, 0.544 um, which keeps the vias at the crossings within those tables as
-well. With the partitions' 0.61 to 1.72 mV below it, a rail drops about 5 mV of the 12.6 mV
+well. With the partitions' 0.88 to 1.72 mV below it, a rail drops about 5 mV of the 12.6 mV
 (2%) that the whole die may.
 
 A cell in the strips draws its current through a stack from M7 and along its rail instead. The
