@@ -255,6 +255,48 @@ foreach iterm $partition_pins {
 }
 settle
 
+# Feed every clock load that lies farther than clock_repeat_distance from its driver through
+# repeaters on the straight line between them. The branches from the port ran up to 380 um
+# unbuffered, and a leaf buffer at the far end saw 530 ps of slew at ss (run R15).
+proc repeat_long_clock_wires {} {
+  global clock_repeat_distance partition_clock_buffer
+  set block [ord::get_db_block]
+  set step [ord::microns_to_dbu $clock_repeat_distance]
+  set nets [lmap net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set net
+  }]
+  set added 0
+  foreach net $nets {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [pin_center $driver] x0 y0
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      lassign [pin_center $load] x1 y1
+      set count [expr {int((abs($x1 - $x0) + abs($y1 - $y0)) / $step)}]
+      set downstream [list $load]
+      for {set index $count} {$index >= 1} {incr index -1} {
+        set fraction [expr {double($index) / ($count + 1)}]
+        set repeater [add_buffer $partition_clock_buffer clkrep_${added} $net $downstream \
+          [expr {$x0 + $fraction * ($x1 - $x0)}] [expr {$y0 + $fraction * ($y1 - $y0)}]]
+        set downstream [list [$repeater findITerm A]]
+        incr added
+      }
+    }
+  }
+  puts "$added clock repeaters on wires over $clock_repeat_distance um"
+  return $added
+}
+set clock_repeaters [repeat_long_clock_wires]
+settle
+
 # the target: the latest leaf that stays on the tree
 proc balance_target {} {
   global late_leaves
@@ -525,6 +567,7 @@ foreach {name value} [list \
   balance_worst_offset_ps [format %.1f $worst_offset] \
   tree_delay_cells $tree_delay \
   port_branches [expr {[llength $late_leaves] + [llength $partition_pins]}] \
+  clock_repeaters $clock_repeaters \
   clock_tree_slew_ps [format %.1f $clock_slew] \
   hold_buffers $hold_buffers \
   setup_ss_before_repair_ps [format %.1f $setup_before] \

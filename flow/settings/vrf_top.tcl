@@ -43,6 +43,8 @@ set clock_cluster_size 20
 set clock_cluster_diameter 25
 set min_clock_routing_layer M4
 set partition_clock_buffer BUFx12f_ASAP7_75t_L
+# repeaters on the clock wires, one every this many um
+set clock_repeat_distance 80
 
 # Balance. Leaves later than 95% of the registers get a branch from the port, and every other
 # leaf and partition pin is delayed to the latest leaf. A chain of BUFx4 (20 to 25 ps each at
