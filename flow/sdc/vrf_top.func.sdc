@@ -95,11 +95,7 @@ for {set chain 0} {$chain < [llength [get_ports scan_in*]]} {incr chain} {
 }
 set_input_delay {*}$outside -max $scan_budget [get_ports [concat scan_en test_mode $core_scan_in]]
 set_input_delay {*}$outside -min 0 [get_ports [concat scan_en test_mode $core_scan_in]]
-# Nothing samples the chain outputs in functional operation, where they carry the last
-# register of each chain. They keep a full cycle there instead of the shift budget, since a
-# chain of lane 0 ends 300 um from its port on the east edge (73 ps short in run R13). Shift
-# mode holds them to the budget of its own 10 ns clock.
-set_output_delay {*}$outside -max 0 [get_ports $core_scan_out]
+set_output_delay {*}$outside -max $scan_budget [get_ports $core_scan_out]
 set_output_delay {*}$outside -min 0 [get_ports $core_scan_out]
 set_input_delay {*}$debug_outside -max $debug_scan_budget [get_ports scan_in\[$debug_chain\]]
 set_input_delay {*}$debug_outside -min 0 [get_ports scan_in\[$debug_chain\]]
