@@ -41,6 +41,12 @@ R13   see rec.  vrf_top    sign-off     -187.9    \-       -70.1      \-       \
 R13   see rec.  all        flat timing  -282.3    -214,845 -123.4     \-       \-     \-          r13_signoff_first_pass
 R14   trial     vrf_lane   detail route \-        \-       \-         0        4,046  \-          r14_routing_trials
 R14   trial     vrf_mask   detail route \-        \-       \-         0        29,828 \-          r14_routing_trials
+R15   see rec.  vrf_lane   clock tree   +8.3      0        -2.6       \-       \-     \-          r15_second_pass
+R15   see rec.  vrf_mask   clock tree   +5.9      0        -1.9       \-       \-     \-          r15_second_pass
+R15   see rec.  vrf_top    clock tree   -64.9     -1,112   +1.7       \-       \-     \-          r15_second_pass
+R15   see rec.  vrf_top    global route -86.0     -1,797   -29.2      0        \-     \-          r15_second_pass
+R15   see rec.  vrf_lane   sign-off     -104.9    \-       -15.9      0        307    4,579.6     r15_second_pass
+R15   see rec.  vrf_mask   sign-off     -116.9    \-       -14.6      0        1,497  4,060.0     r15_second_pass
 ===== ========= ========== ============ ========= ======== ========== ======== ====== =========== ==========
 
 Areas are placed standard-cell area without macros, taps or fill. Rows marked ``trial`` ran

@@ -14,18 +14,22 @@ changes from the first plan. Two have been made since, both for setup misses of 
 debug access: the vector write strobes into the lanes (`94c4581`) and the mask read's control of
 the C1 selects (`9bc1dd4`). Every level has been taken through clock tree, routing and final
 stages to a GDS, and the top's GDS holds both partitions' (runs R11 and R12). Detailed routing
-was capped for this pass, so the GDS still carry routing violations: 3,312 in the lane, 11,664
-in the mask and 209 at the top. Every level has a whole sign-off run, and all three end OPEN, with every miss on the pending list (run R13). Every open item stands in `signoff/pending` with its reason and figure.
+was capped, so the GDS still carry routing violations. The second pass (runs R14 and R15) cut
+them to 307 in the lane and 1,497 in the mask, whose new sign-off runs end OPEN with 20 checks
+passed each. The top's second pass, on the RTL after the two changes above, had reached detailed
+routing (209 violations after 17 iterations) when this was written, so its sign-off still stands
+at run R13 on the frozen RTL. Every open item stands in `signoff/pending` with its reason and
+figure.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.111 ns, setup at SS with OCV | after the clock tree at ss: lane +2.6 ps, mask +5.9 ps (R11), top -126.6 ps (R12); routed with the cap, sign-off: lane -133.9 ps, mask -134.0 ps (R13), top -156.2 ps in the flow (R12) | open |
+| Core clock | 1.111 ns, setup at SS with OCV | sign-off on capped routes: lane -104.9 ps, mask -116.9 ps (R15), top -187.9 ps (R13, frozen RTL); top global route on the new RTL -86.0 ps (R15) | open |
 | Throughput | one operation a cycle | `ops_per_cycle` 1.000, at D = 3, 4, 5 and 6 | R02, R03, R12 |
 | Operand latency | at the south edge by C4 | C4, checked on every bundle by the testbench | R02 |
 | Result to dependent | next cycle, merged | merge-now path, checked at every bypass distance | R02 |
-| Size | about 114,000 cells, 48 macros | routed: 4 x 24,896 lane, 24,236 mask, 17,572 top: 141,392 cells, 48 macros (D = 6) | R11, R12 |
+| Size | about 114,000 cells, 48 macros | routed: 4 x 25,072 lane, 24,225 mask (R15), 17,572 top (R12): 142,085 cells, 48 macros (D = 6) | R12, R15 |
 | Starting utilization | lanes 56%, mask 60% | 55.9%, 59.5% | R10, R13 |
 | Outline | 2:1, long side south | 375.84 x 187.92 um | R05 |
 | Channels | at most 10 um | 8.64 um | R10 |
@@ -33,10 +37,10 @@ in the mask and 209 at the top. Every level has a whole sign-off run, and all th
 | SLVT share | at most 28% of cells | lane 0.02%, mask 0% (routed), top 1.9% (placed) | R12, R13 |
 | Line and branch coverage | 90%, in CI | 100% and 100% at every level, run by `make ci` | R02, R12 |
 | Mutants caught | 85% and 70% (control) | top 100% and 100%, lane 93%, mask 100% and 95% | R02, R12 |
-| Hold | SS and FF, 8 ps uncertainty | after the clock tree at ff: lane -3.7 ps, mask -1.9 ps (R11), top +4.6 ps (R12); routed without ECO: lane -123.4 ps, mask -13.3 ps, top -28.5 ps | open |
-| Clock-pin slew | 60 ps at typical | sign-off at tt: mask 60.7 ps on 3 pins (R13); own check at tt: lane 451.6 ps on the macro branch's long wire, top 121.8 ps (R12, R13) | open |
-| Static IR drop | 2% per rail (0.4% a partition, 1.6% top) | mask 0.11%, lane 1.45% on VDD, top 3.06% on VDD and 6.26% on VSS from the bump sites | R13, open |
-| Routing, DRC, LVS | clean | capped routes: lane 3,312, mask 11,664, top 209 violations; LVS shorts 120 (lane), 117 (mask) | R11, R12, R13, open |
+| Hold | SS and FF, 8 ps uncertainty | sign-off at ff, capped routes without ECO: lane -15.9 ps, mask -14.6 ps (R15), top -70.1 ps (R13) | open |
+| Clock-pin slew | 60 ps at typical | sign-off at tt: lane passes, mask 61.8 ps on 4 pins (R15), top 121.9 ps (R13) | open |
+| Static IR drop | 2% per rail (0.4% a partition, 1.6% top) | mask passes, lane 0.78% on VDD and 0.60% on VSS (R15), top 3.06% on VDD and 6.26% on VSS from the bump sites (R13; the grid halo of R14 restores the stacks under the worst VSS rail) | R13, R15, open |
+| Routing, DRC, LVS | clean | capped routes: lane 307, mask 1,497 (R15), top 209 (R12) violations; LVS shorts 30 (lane), 149 (mask) | R12, R15, open |
 | Flat timing | SS and FF, every mode | func: setup -282.3 ps at ss, hold -123.4 ps at ff; shift: setup met, hold -123.4 ps at ff; all six SPEF files annotated | R13, open |
 
 The run records are in `runs/`, and the table of runs in `runs/index.rst`. Figures that rest on
@@ -73,7 +77,10 @@ Other targets:
 | `make vectors` | the testbench's stimulus and expected values in `tests/cases/` |
 | `make bench` | the top-level testbench under `signoff` |
 
-A stage is run again only when the content of its inputs changes (`flow/stage.py`).
+A stage is run again only when the content of its inputs changes (`flow/stage.py`). To try
+settings without touching the build, run a stage's script by hand with `BUILD_DIR` set to a
+folder of your own and `SETTINGS_TRIAL` naming a Tcl file of changed settings, which is read after
+the level's own (run R14 did so).
 
 ## Where things are
 
