@@ -53,13 +53,7 @@ report_checks -path_delay max -scenes ss -group_path_count 5 -format full_clock_
 # A database that detailed routing left with violations, as an iteration cap does, still has
 # open nets, which the incremental global router can't rebuild (RSZ-0074 in the mask), so it
 # is kept as it is, without repair.
-set capped 0
-set route_report $report_dir/route_drc.rpt
-if {[file exists $route_report]} {
-  set handle [open $route_report]
-  set capped [regexp -all -line {^violation type} [read $handle]]
-  close $handle
-}
+set capped [router_markers $report_dir/route_drc.rpt]
 if {$capped} {
   puts "detailed routing left $capped violations: no repair"
 }

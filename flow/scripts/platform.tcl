@@ -140,3 +140,14 @@ proc run_python {script args} {
 proc cell_count {pattern} {
   return [llength [get_cells -quiet -filter "ref_name =~ $pattern"]]
 }
+
+# count the markers in one of the detailed router's reports, or 0 when it wrote none
+proc router_markers {report} {
+  if {![file exists $report]} {
+    return 0
+  }
+  set handle [open $report]
+  set markers [regexp -all -line {^violation type} [read $handle]]
+  close $handle
+  return $markers
+}
