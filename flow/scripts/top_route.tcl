@@ -54,11 +54,15 @@ if {$route_step eq "global"} {
     -fields {slew cap input_pins fanout} -digits 1 > $report_dir/global_setup_ss_before.rpt
   set cells_before [llength [get_cells *]]
   repair_design
-  repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+  # No buffer is removed here. A removed buffer joins two nets into one that has no global
+  # route, and its estimate runs straight over the partitions: the scan feed from scan_in[16]
+  # to u_lane0 lost its buffer in the north strip, was routed again over 664 um, and fell
+  # from -115.3 to -398.8 ps (run R16).
+  repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_buffer_removal
   if {[sta::worst_slack -max -scene ss] < 0} {
     puts "setup still negative in LVT, allowing SLVT"
     allow_slvt
-    repair_timing -setup -setup_margin $setup_margin
+    repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
     set_flow_dont_use
   }
   unset_dont_use [get_lib_cells HB*$lvt_suffix]
@@ -75,6 +79,17 @@ if {$route_step eq "global"} {
     detailed_placement
     global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
     estimate_parasitics -global_routing
+    # The new nets' routes can run longer than their estimates: repair slew and load on them.
+    set cells_routed [llength [get_cells *]]
+    repair_design
+    if {[llength [get_cells *]] > $cells_routed} {
+      puts "repair on the new routes added [expr {[llength [get_cells *]] - $cells_routed}] cells"
+      global_route -start_incremental
+      global_connect
+      detailed_placement
+      global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
+      estimate_parasitics -global_routing
+    }
   }
   check_placement -verbose
   report_checks -path_delay max -scenes ss -group_path_count 5 -format full_clock_expanded \

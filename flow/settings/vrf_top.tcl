@@ -28,6 +28,18 @@ set place_density 0.80
 # partition's write pins), for -158 ps.
 dict lappend level_plan fences [dict create name slot_lookup cells {res_slot_q*_reg} \
   box {186.84 180.90 191.16 182.52}]
+# The debug write's cancel register (r1_hit_q) decodes the result slot as the merge-now
+# selects do, and the decode sat between them. Placed away from the south pins, it pulled the
+# decode along: 135 ps of wire and 408 ps of slew from result0_slot to the selects, -73.6 ps at
+# global route (run R15). It joins the merge-now fence.
+set fences {}
+foreach fence [dict get $level_plan fences] {
+  if {[dict get $fence name] eq "merge_now"} {
+    dict lappend fence cells u_debug_core.r1_hit_q_reg
+  }
+  lappend fences $fence
+}
+dict set level_plan fences $fences
 set timing_driven 1
 set routability_driven 0
 set max_routing_layer M7
