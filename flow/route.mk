@@ -6,7 +6,7 @@ cts: $(foreach part,$(PARTITIONS),build/$(part)/4_cts.odb)
 route: $(foreach part,$(PARTITIONS),build/$(part)/5_route.odb)
 final: $(foreach part,$(PARTITIONS),build/$(part)/6_final.gds)
 
-ROUTE_FILES = flow/scripts/route.tcl $(call FLOW_COMMON,$(1)) $(call SDC_FILES,$(1))
+ROUTE_FILES = flow/scripts/route.tcl flow/scripts/route_rounds.sh $(call FLOW_COMMON,$(1)) $(call SDC_FILES,$(1))
 
 build/%/4_cts.odb: build/%/3_place.odb flow/scripts/cts.tcl $$(call FLOW_COMMON,$$*) $$(call SDC_FILES,$$*)
 	$(STAGE) --name $*-cts --inputs $^ --outputs $@ --log build/$*/logs/4_cts.log -- \
@@ -17,9 +17,10 @@ build/%/5_1_global.odb: build/%/4_cts.odb $$(call ROUTE_FILES,$$*)
 	$(STAGE) --name $*-global_route --inputs $^ --outputs $@ --log build/$*/logs/5_1_global.log -- \
 	  env LEVEL=$* ROUTE_STEP=global $(OPENROAD) flow/scripts/route.tcl
 
-# ROUTE_ITERATIONS ends the detailed router early. The database is then written with its
-# violations and the later stages run on it, to try them out, but the stage gets no stamp,
-# so the next run routes it again. The ECO makes no repair on a route that ends with
+# Detailed routing runs in the rounds that each level's settings list (route_rounds.sh).
+# ROUTE_ITERATIONS ends the detailed router early, after that many iterations of a single
+# round. The database is then written with its violations and the later stages run on it,
+# to try them out, but the stage gets no stamp, so the next run routes it again. The ECO makes no repair on a route that ends with
 # violations, and sign-off's DRC judges what is left.
 ROUTE_ITERATIONS ?=
 
@@ -29,9 +30,8 @@ ROUTE_THREADS_vrf_lane = $(THREADS)
 ROUTE_THREADS_vrf_mask = 8
 build/%/5_route.odb: build/%/5_1_global.odb $$(call ROUTE_FILES,$$*)
 	$(STAGE) --name $*-detail_route --inputs $^ --outputs $@ --log build/$*/logs/5_route.log -- \
-	  env LEVEL=$* ROUTE_STEP=detail ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) THREADS=$(ROUTE_THREADS_$*) \
-	  openroad -no_init -threads $(ROUTE_THREADS_$*) -exit flow/scripts/route.tcl \
-	  $(if $(ROUTE_ITERATIONS),|| test -f $@)
+	  env LEVEL=$* ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) THREADS=$(ROUTE_THREADS_$*) \
+	  bash flow/scripts/route_rounds.sh $(if $(ROUTE_ITERATIONS),|| test -f $@)
 
 # timing repair on the routed wires
 build/%/6_1_eco.odb: build/%/5_route.odb flow/scripts/eco.tcl $$(call FLOW_COMMON,$$*) $$(call SDC_FILES,$$*)

@@ -151,3 +151,20 @@ proc router_markers {report} {
   close $handle
   return $markers
 }
+
+# Drop the wires of the nets on some pins, named as the router names them (INSTANCE/PIN).
+proc drop_pin_wires {pins} {
+  set block [ord::get_db_block]
+  foreach pin $pins {
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      error "no instance for pin $pin"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      puts "dropping the wires of [$net getName] on $pin"
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}

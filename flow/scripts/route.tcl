@@ -3,7 +3,8 @@
 source [file join [file dirname [info script]] platform.tcl]
 
 # The two routing stages share this script. ROUTE_STEP=global writes 5_1_global.odb with
-# the repaired netlist and its guides, and ROUTE_STEP=detail routes that database.
+# the repaired netlist and its guides, and ROUTE_STEP=detail runs one round of detailed
+# routing on 5_route.odb, which route_rounds.sh starts as a copy of 5_1_global.odb.
 set route_step global
 if {[info exists ::env(ROUTE_STEP)]} {
   set route_step $::env(ROUTE_STEP)
@@ -12,7 +13,7 @@ if {[info exists ::env(ROUTE_STEP)]} {
 # Budgets count from the tree's mean arrival, so the constraints are read with the tree built.
 set ::clock_tree_built 1
 if {$route_step eq "detail"} {
-  open_stage $build_dir/5_1_global.odb
+  open_stage $build_dir/5_route.odb
 } else {
   open_stage $build_dir/4_cts.odb
 }
@@ -82,26 +83,57 @@ if {$route_step eq "global"} {
   exit
 }
 
-# Route in detail. The marker report is rewritten every few iterations, so that the
-# remaining hot spots can be read while the router runs. ROUTE_ITERATIONS can end the
-# router early, and the database is then written with its markers before the stage fails.
+# Route in detail, one round in this process. flow/scripts/route_rounds.sh runs the rounds,
+# each in a process of its own on the database that the round before wrote: a second round
+# started in the same process as the first read every wire twice, and its router began at
+# twice the first round's markers. Round 1 runs route_first_iterations, or ROUTE_ITERATIONS
+# when that is given, and the later rounds those of route_round_iterations. The outcome goes
+# to route_round.txt: the markers left, a round that does not exist, or the pins without an
+# access point (DRT-1231), whose nets lose their wires so that the round can run again.
 set drc_report $report_dir/route_drc.rpt
-file delete -force $drc_report
-set iterations 64
+set round_file $report_dir/route_round.txt
+file delete -force $drc_report $round_file
+set round $::env(ROUTE_ROUND)
+set schedule [list 64]
+if {[info exists route_first_iterations]} {
+  set schedule [list $route_first_iterations]
+}
+if {[info exists route_round_iterations]} {
+  lappend schedule {*}$route_round_iterations
+}
 if {[info exists ::env(ROUTE_ITERATIONS)] && $::env(ROUTE_ITERATIONS) ne ""} {
-  set iterations $::env(ROUTE_ITERATIONS)
+  set schedule [list $::env(ROUTE_ITERATIONS)]
 }
-detailed_route -output_drc $drc_report -drc_report_iter_step 4 -droute_end_iter $iterations \
-  -output_maze $build_dir/maze.log -verbose 1
-set violations 0
-if {[file exists $drc_report]} {
-  set handle [open $drc_report]
-  set violations [regexp -all -line {^violation type} [read $handle]]
+if {$round > [llength $schedule]} {
+  set handle [open $round_file w]
+  puts $handle "none"
   close $handle
+  exit
 }
-puts "detailed routing ends with $violations violations"
-
+set iterations [lindex $schedule [expr {$round - 1}]]
+puts "detailed routing round $round: $iterations iterations"
+utl::teeStringBegin
+set failed [catch {
+  detailed_route -output_drc $drc_report -drc_report_iter_step 4 -droute_end_iter $iterations \
+    -output_maze $build_dir/maze.log -verbose 1
+} message]
+set output [utl::teeStringEnd]
+if {$failed} {
+  set pins [lmap {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $output] {set pin}]
+  if {![llength $pins]} {
+    error $message
+  }
+  puts "detailed routing stopped on [llength $pins] pins without access point"
+  drop_pin_wires $pins
+  save_stage 5_route
+  set handle [open $round_file w]
+  puts $handle "access $pins"
+  close $handle
+  exit
+}
+set violations [router_markers $drc_report]
+puts "detailed routing round $round ends with $violations violations"
 save_stage 5_route
-if {$violations} {
-  error "detailed routing left $violations violations, see $drc_report"
-}
+set handle [open $round_file w]
+puts $handle "violations $violations"
+close $handle

@@ -44,6 +44,11 @@ set hold_margin 0
 set hold_buffer_percent 50
 
 # routing
+# The router's last iteration in each round of detailed routing (iterations count from 0).
+# After 16, the router's own schedule went from 307 to 450 markers in its next iteration,
+# and a second round started from the 307 ended at 34 after 24 (run R16).
+set route_first_iterations 16
+set route_round_iterations {24 16 16 16 16}
 # M2 and M3 are derated most because pin access and the vertical trunks crowd them, so
 # global routing moves horizontal wires to M4 and some vertical wires to M5.
 set routing_adjustments {M2 0.25 M3 0.05 M4 0.0 M5 0.0}

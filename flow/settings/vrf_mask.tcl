@@ -35,6 +35,11 @@ set hold_margin 0
 set hold_buffer_percent 50
 
 # routing
+# The router's last iteration in each round of detailed routing (iterations count from 0).
+# Its schedule rose from 687 to 1,321 markers at iteration 17 of a second round, and stopped
+# at iteration 20 on a pin without access point, so the later rounds end at 16 (run R16).
+set route_first_iterations 13
+set route_round_iterations {16 16 16 16 16}
 # M2 and M3 are derated most because pin access and the vertical trunks crowd them, so
 # global routing moves horizontal wires to M4 and some vertical wires to M5.
 set routing_adjustments {M2 0.35 M3 0.2 M4 0.0 M5 0.0}

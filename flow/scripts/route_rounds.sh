@@ -1,0 +1,54 @@
+#!/bin/bash
+# Detailed routing in rounds, each in an OpenROAD process of its own (flow/scripts/route.tcl,
+# ROUTE_STEP=detail). Every round starts on the database that the round before wrote, from
+# the global routes in round 1, and the rounds go on until no marker is left or the level's
+# list of rounds ends. A round that stops on pins without an access point runs again, up to
+# five times, once their nets have lost their wires. The script fails while markers remain.
+# Environment: LEVEL, THREADS, and BUILD_DIR and ROUTE_ITERATIONS as route.tcl reads them.
+set -u
+build_dir=${BUILD_DIR:-build/$LEVEL}
+round_file=$build_dir/reports/route_round.txt
+mkdir -p "$build_dir/reports"
+cp "$build_dir/5_1_global.odb" "$build_dir/5_route.odb"
+round=1
+attempts=0
+violations=unknown
+while true; do
+  rm -f "$round_file"
+  env ROUTE_STEP=detail ROUTE_ROUND=$round openroad -no_init -threads "$THREADS" -exit flow/scripts/route.tcl
+  status=$?
+  if [ $status -ne 0 ] || [ ! -f "$round_file" ]; then
+    echo "route_rounds: round $round failed (exit $status)"
+    exit 1
+  fi
+  read -r outcome rest < "$round_file"
+  case $outcome in
+    none)
+      break
+      ;;
+    access)
+      attempts=$((attempts + 1))
+      if [ $attempts -ge 5 ]; then
+        echo "route_rounds: round $round still finds pins without access point: $rest"
+        exit 1
+      fi
+      echo "route_rounds: round $round runs again without the wires on $rest"
+      ;;
+    violations)
+      violations=$rest
+      cp "$build_dir/reports/route_drc.rpt" "$build_dir/reports/route_drc_round$round.rpt" 2>/dev/null
+      echo "route_rounds: round $round ends with $violations violations"
+      if [ "$violations" = "0" ]; then
+        break
+      fi
+      round=$((round + 1))
+      attempts=0
+      ;;
+    *)
+      echo "route_rounds: unreadable outcome in $round_file: $outcome $rest"
+      exit 1
+      ;;
+  esac
+done
+echo "route_rounds: detailed routing ends with $violations violations"
+[ "$violations" = "0" ]
