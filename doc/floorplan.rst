@@ -213,7 +213,11 @@ and the registers, and each register drives its lane's ``sel_now`` pin on the la
 63 um away for lanes 1 and 2 and 141 um for lanes 0 and 3. The slot-match vectors that the
 AND-OR reads are registered in C1 by the issue logic in the north strip and are not fenced. Fenced
 beside the selects, they drew the result slot register south with them, and its path into the
-issue checks lost 96 ps.
+issue checks lost 96 ps. The debug write's cancel register (``u_debug_core.r1_hit_q``) shares
+the selects' slot decode and stands in the same fence (run R16): placed away from the pins, it
+had pulled the decode along, for 408 ps of slew from ``result0_slot`` to the selects (run R15).
+From the fence it reaches the write strobes of lanes 0 and 3, 150 um away, which missed by
+51.6 ps after the tree in R16.
 
 Placement is driven by timing alone, at a target density of 0.80. The cells fill under a fifth of
 the rows, and routability-driven placement, which inflates cells where the pin-dense south strip

@@ -6,13 +6,13 @@ vrf_lane,core_area_um2,11617.3
 vrf_lane,die_area_um2,11656.1
 vrf_lane,excepted_endpoints,0
 vrf_lane,exceptions,2
-vrf_lane,hold_slack_ns,-0.015876
+vrf_lane,hold_slack_ns,-0.018506
 vrf_lane,period_ns,1.111
-vrf_lane,power_mw,98.8783
-vrf_lane,setup_slack_ns,-0.104872
+vrf_lane,power_mw,98.8789
+vrf_lane,setup_slack_ns,-0.106564
 vrf_lane,synth_cells,18059
 vrf_lane,timed_endpoints,30496
-vrf_lane,wire_length_um,300873
+vrf_lane,wire_length_um,300948
 vrf_mask,bench_cycles,1342
 vrf_mask,bench_ops_per_cycle,1
 vrf_mask,cell_area_um2,4059.98
@@ -20,13 +20,13 @@ vrf_mask,core_area_um2,6018.62
 vrf_mask,die_area_um2,6038.69
 vrf_mask,excepted_endpoints,0
 vrf_mask,exceptions,2
-vrf_mask,hold_slack_ns,-0.014554
+vrf_mask,hold_slack_ns,-0.012622
 vrf_mask,period_ns,1.111
-vrf_mask,power_mw,5.69192
-vrf_mask,setup_slack_ns,-0.116932
+vrf_mask,power_mw,5.69232
+vrf_mask,setup_slack_ns,-0.112775
 vrf_mask,synth_cells,22396
 vrf_mask,timed_endpoints,21014
-vrf_mask,wire_length_um,251996
+vrf_mask,wire_length_um,252080
 vrf_top,bench_cycles,1342
 vrf_top,bench_ops_per_cycle,1
 vrf_top,cell_area_um2,2316.27

@@ -14,18 +14,18 @@ changes from the first plan. Two have been made since, both for setup misses of 
 debug access: the vector write strobes into the lanes (`94c4581`) and the mask read's control of
 the C1 selects (`9bc1dd4`). Every level has been taken through clock tree, routing and final
 stages to a GDS, and the top's GDS holds both partitions' (runs R11 and R12). Detailed routing
-was capped, so the GDS still carry routing violations. The second pass (runs R14 and R15) cut
-them to 307 in the lane and 1,497 in the mask, whose new sign-off runs end OPEN with 20 checks
-passed each. The top's second pass, on the RTL after the two changes above, had reached detailed
-routing (209 violations after 17 iterations) when this was written, so its sign-off still stands
-at run R13 on the frozen RTL. Every open item stands in `signoff/pending` with its reason and
-figure.
+now runs in rounds, each restarting the router on the wires of the round before (run R16): the
+partitions' routes on the current RTL are down to 13 violations in the lane and 687 in the mask,
+and both sign-off runs end OPEN (lane 21 checks passed, mask 20). The top on the current RTL was
+still in detailed routing (2,397 violations after 14 iterations, in the north strip's middle)
+when this was written, so its sign-off and flat timing still stand at run R13 on the frozen RTL.
+Every open item stands in `signoff/pending` with its reason and figure.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.111 ns, setup at SS with OCV | sign-off on capped routes: lane -104.9 ps, mask -116.9 ps (R15), top -187.9 ps (R13, frozen RTL); top global route on the new RTL -86.0 ps (R15) | open |
+| Core clock | 1.111 ns, setup at SS with OCV | sign-off on routes with violations, no ECO: lane -106.6 ps, mask -112.8 ps (R16), top -187.9 ps (R13, frozen RTL); top global route on the new RTL -110.0 ps (R16) | open |
 | Throughput | one operation a cycle | `ops_per_cycle` 1.000, at D = 3, 4, 5 and 6 | R02, R03, R12 |
 | Operand latency | at the south edge by C4 | C4, checked on every bundle by the testbench | R02 |
 | Result to dependent | next cycle, merged | merge-now path, checked at every bypass distance | R02 |
@@ -34,14 +34,14 @@ figure.
 | Outline | 2:1, long side south | 375.84 x 187.92 um | R05 |
 | Channels | at most 10 um | 8.64 um | R10 |
 | Scan chains | at most 250 flops | lane 216 to 217, mask 181 to 182, top 181 to 217 on `clk` and 146 on `dbg_clk`; all 167 chains (34,810 flops) shift correctly on the routed netlists | R13 |
-| SLVT share | at most 28% of cells | lane 0.02%, mask 0% (routed), top 1.9% (placed) | R12, R13 |
+| SLVT share | at most 28% of cells | lane 0.01%, mask 0.01% (routed, R16), top 1.9% (placed, R13) | R13, R16 |
 | Line and branch coverage | 90%, in CI | 100% and 100% at every level, run by `make ci` | R02, R12 |
 | Mutants caught | 85% and 70% (control) | top 100% and 100%, lane 93%, mask 100% and 95% | R02, R12 |
-| Hold | SS and FF, 8 ps uncertainty | sign-off at ff, capped routes without ECO: lane -15.9 ps, mask -14.6 ps (R15), top -70.1 ps (R13) | open |
-| Clock-pin slew | 60 ps at typical | sign-off at tt: lane passes, mask 61.8 ps on 4 pins (R15), top 121.9 ps (R13) | open |
-| Static IR drop | 2% per rail (0.4% a partition, 1.6% top) | mask passes, lane 0.78% on VDD and 0.60% on VSS (R15), top 3.06% on VDD and 6.26% on VSS from the bump sites (R13; the grid halo of R14 restores the stacks under the worst VSS rail) | R13, R15, open |
-| Routing, DRC, LVS | clean | capped routes: lane 307, mask 1,497 (R15), top 209 (R12) violations; LVS shorts 30 (lane), 149 (mask) | R12, R15, open |
-| Flat timing | SS and FF, every mode | func: setup -282.3 ps at ss, hold -123.4 ps at ff; shift: setup met, hold -123.4 ps at ff; all six SPEF files annotated | R13, open |
+| Hold | SS and FF, 8 ps uncertainty | sign-off at ff, routes with violations, no ECO: lane -18.5 ps, mask -12.6 ps (R16), top -70.1 ps (R13) | open |
+| Clock-pin slew | 60 ps at typical | sign-off at tt: lane passes, mask 62.1 ps on 4 pins (R16), top 121.9 ps (R13) | open |
+| Static IR drop | 2% per rail (0.4% a partition, 1.6% top) | mask passes, lane 0.78% on VDD and 0.60% on VSS (R16), top 3.06% on VDD and 6.26% on VSS from the bump sites (R13; the grid halo of R14 restores the stacks under the worst VSS rail) | R13, R16, open |
+| Routing, DRC, LVS | clean | lane 13, mask 687 violations after the routing rounds (R16), top 209 (R12, frozen RTL); LVS shorts 3 (lane), 78 (mask) | R12, R16, open |
+| Flat timing | SS and FF, every mode | on the frozen RTL: func setup -282.3 ps at ss, hold -123.4 ps at ff; shift: setup met, hold -123.4 ps at ff; all six SPEF files annotated; not run on the current RTL | R13, open |
 
 The run records are in `runs/`, and the table of runs in `runs/index.rst`. Figures that rest on
 the register-file macros' typical-only timing view are estimates.
@@ -68,7 +68,7 @@ Other targets:
 |---|---|
 | `make synth` | each level's netlist, `build/<level>/synth.v` |
 | `make place` | each level through detailed placement, `build/<level>/3_place.odb` |
-| `make build/<level>/6_final.gds` | a level through clock tree, routing, ECO and fill to its GDS (the top merges the partitions' GDS); `ROUTE_ITERATIONS=N` caps detailed routing, keeps the database with its violations for the later stages; the ECO repairs only a route without violations |
+| `make build/<level>/6_final.gds` | a level through clock tree, routing, ECO and fill to its GDS (the top merges the partitions' GDS); the partitions' detailed routing runs in the rounds of their settings (`flow/scripts/route_rounds.sh`); `ROUTE_ITERATIONS=N` caps detailed routing at one round, keeps the database with its violations for the later stages; the ECO repairs only a route without violations |
 | `make signoff` | every level to GDS, `signoff run` on each, then `make checks flat-timing scan-shift`; fails where any fails |
 | `make views` | the hand-off views in `build/views`: merged GDS, the top's LEF and Liberty per corner, the assembled netlist, SPEF of each level, the SDC and the pin order |
 | `make checks-placed`, `make scan-shift-placed` | the own checks and the shift simulation on the placed levels |
