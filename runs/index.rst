@@ -52,7 +52,7 @@ R16   trial     vrf_top    global route -388.5    -35,712  -144.1     0        \
 R16   trial     vrf_top    placement    \-        \-       \-         \-       \-     \-          r16_routing_rounds
 R16   ac355af   vrf_lane   sign-off     -106.6    \-       -18.5      0        13     4,579.6     r16_routing_rounds
 R16   ac355af   vrf_mask   sign-off     -112.8    \-       -12.6      0        687    4,060.0     r16_routing_rounds
-R16   bad6057   vrf_top    detail route \-        \-       \-         0        2,397  \-          r16_routing_rounds
+R16   bad6057   vrf_top    detail route \-        \-       \-         0        2,251  \-          r16_routing_rounds
 ===== ========= ========== ============ ========= ======== ========== ======== ====== =========== ==========
 
 Areas are placed standard-cell area without macros, taps or fill. Rows marked ``trial`` ran
@@ -60,4 +60,4 @@ outside ``make``: R06 on copies of the R04 placements, with the overflow of a tr
 route, R14 from the floorplan with changed settings, stopped after a few iterations of
 detailed routing (lane after iteration 3, mask after iteration 0), and R16's top trials, one to
 global route (scan feed repeaters) and one that stopped in global placement (density 0.60). R16's
-top detailed route is the count after iteration 14, with the router still running.
+top detailed route is the count after iteration 15, with the router still running.

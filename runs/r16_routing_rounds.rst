@@ -165,7 +165,8 @@ Later rounds, not finished into views
 
 The rounds went on after the databases above were taken. The lane's two further rounds stayed at 13
 markers. The mask's round 2 ended at 345 and round 3, which ran again once without the wires on
-``c2_slot\[1\]_reg/SE`` (DRT-1231), at 220, most of them at x 10 to 20 um, y 120 to 130 um. These
+``c2_slot\[1\]_reg/SE`` (DRT-1231), at 220, most of them at x 10 to 20 um, y 120 to 130 um, and
+round 4 at 135. These
 databases were kept for the next pass (``/var/cache/farandole/keep16``); no final stage, view or
 sign-off ran on them.
 
@@ -176,10 +177,10 @@ Markers after each iteration, on 8 threads:
 
 ::
 
-   17367 9842 9803 6936 5701 5218 4910 4783 4433 4207 3779 3103 2688 2541 2397
+   17367 9842 9803 6936 5701 5218 4910 4783 4433 4207 3779 3103 2688 2541 2397 2251
 
 R15's router, on 4 threads and the placement before the fence change, stood at 1,897 after
-iteration 8 and 209 after iteration 16; this one at 4,433 and, after iteration 14, 2,397. The
+iteration 8 and 209 after iteration 16; this one at 4,433 and, after iteration 15, 2,251. The
 markers lie almost all in the north strip's middle (3,576 of 4,433 after iteration 8 at x 175 to
 200 um, y 175 to 188 um, 720 more at x 150 to 175 um), over the issue logic: 4,014 cells in the
 75 x 13 um between x 150 and 225 um, 60% of it in cell area, among them 489 scan flops and 352
@@ -187,7 +188,7 @@ hold buffers (``HB4xp67``) from the tree stage's 3,088. The iterations there too
 minutes each on one or two busy threads. The top's placement density of 0.80 packs that cone
 where the strip averages 0.18; the trial at 0.60 above did not place.
 
-The router was still running at iteration 15 when this record was written, so the top has no
+The router was still running at iteration 16 when this record was written, so the top has no
 routed database, GDS or sign-off run on the new RTL yet; its sign-off stands at R13, on the frozen
 RTL. Flat timing, the own checks on the top and the scan shift on the routed netlists were not run
 again. The own checks on the routed partitions (``make checks-partitions``) ran: SLVT share (lane

@@ -17,7 +17,7 @@ stages to a GDS, and the top's GDS holds both partitions' (runs R11 and R12). De
 now runs in rounds, each restarting the router on the wires of the round before (run R16): the
 partitions' routes on the current RTL are down to 13 violations in the lane and 687 in the mask,
 and both sign-off runs end OPEN (lane 21 checks passed, mask 20). The top on the current RTL was
-still in detailed routing (2,397 violations after 14 iterations, in the north strip's middle)
+still in detailed routing (2,251 violations after 16 iterations, in the north strip's middle)
 when this was written, so its sign-off and flat timing still stand at run R13 on the frozen RTL.
 Every open item stands in `signoff/pending` with its reason and figure.
 
