@@ -223,6 +223,13 @@ Placement is driven by timing alone, at a target density of 0.80. The cells fill
 the rows, and routability-driven placement, which inflates cells where the pin-dense south strip
 looks crowded, spread the issue and debug logic along the north strip and lost 51 ps on the debug
 write enables. A global route of the placed top (M2 to M7, 0.25 adjustment) shows no overflow.
+At that density alone, though, the issue logic filled the north strip's middle to 60% of its
+area, and detailed routing did not converge there (run R16). Global placement therefore pads
+every cell by four sites on each side, and legalization, the tree's and the repairs' included,
+by one; the partitions and the well taps beside them keep no padding. The fullest bin of 6.5 x
+4.3 um then holds 50% of cell area, where a placement with R16's settings filled 22 bins past
+half and the fullest to 67%, and setup after placement stands at -4.0 ps (run R17). A lower target density does not place: the slot lookup's small fence stalls global
+placement until it diverges (``GPL-0305``).
 
 Top pins
 ~~~~~~~~

@@ -3,9 +3,7 @@
 source [file join [file dirname [info script]] platform.tcl]
 
 open_stage $build_dir/3_place.odb
-if {[info exists detail_padding]} {
-  set_placement_padding -global -left $detail_padding -right $detail_padding
-}
+set_detail_padding
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \
   -clock $min_clock_routing_layer-$max_routing_layer
 set block [ord::get_db_block]

@@ -31,9 +31,7 @@ if {[sta::worst_slack -max -scene ss] < 0} {
 
 # Keep a site free on each side of every cell. Abutted cells crowded the pins on M1 and M2,
 # and detailed routing began at 34,664 violations in the mask without it (run R11).
-if {[info exists detail_padding]} {
-  set_placement_padding -global -left $detail_padding -right $detail_padding
-}
+set_detail_padding
 
 # legalize and connect the supplies of the new cells
 global_connect

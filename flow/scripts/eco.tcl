@@ -28,9 +28,7 @@ proc read_extracted {odb_file name} {
 
 set ::clock_tree_built 1
 open_stage $build_dir/5_route.odb
-if {[info exists detail_padding]} {
-  set_placement_padding -global -left $detail_padding -right $detail_padding
-}
+set_detail_padding
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \
   -clock $min_clock_routing_layer-$max_routing_layer

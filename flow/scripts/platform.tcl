@@ -136,6 +136,85 @@ proc run_python {script args} {
   exec openroad -no_init -exit -python flow/scripts/$script $level {*}$args >@ stdout 2>@ stderr
 }
 
+# Keep detail_padding sites free on each side of every cell for legalization. At the top the
+# partitions and the well taps beside them abut with no halo, so they keep no padding of their
+# own, which would overlap each other.
+proc set_detail_padding {} {
+  global detail_padding block_levels
+  if {![info exists detail_padding]} {
+    return
+  }
+  set_placement_padding -global -left $detail_padding -right $detail_padding
+  if {[llength $block_levels]} {
+    set fixed {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      set master [$inst getMaster]
+      if {[$master isBlock] || [string match TAPCELL* [$master getName]]} {
+        lappend fixed [$inst getName]
+      }
+    }
+    set_placement_padding -instances [get_cells $fixed] -left 0 -right 0
+  }
+}
+
+# Route in detail, one round in this process. flow/scripts/route_rounds.sh runs the rounds,
+# each in a process of its own on the database that the round before wrote: a second round
+# started in the same process as the first read every wire twice, and its router began at
+# twice the first round's markers. Round 1 runs route_first_iterations, or ROUTE_ITERATIONS
+# when that is given, and the later rounds those of route_round_iterations. The outcome goes
+# to route_round.txt: the markers left, a round that does not exist, or the pins without an
+# access point (DRT-1231), whose nets lose their wires so that the round can run again.
+proc detail_route_round {} {
+  global report_dir build_dir route_first_iterations route_round_iterations
+  set drc_report $report_dir/route_drc.rpt
+  set round_file $report_dir/route_round.txt
+  file delete -force $drc_report $round_file
+  set round $::env(ROUTE_ROUND)
+  set schedule [list 64]
+  if {[info exists route_first_iterations]} {
+    set schedule [list $route_first_iterations]
+  }
+  if {[info exists route_round_iterations]} {
+    lappend schedule {*}$route_round_iterations
+  }
+  if {[info exists ::env(ROUTE_ITERATIONS)] && $::env(ROUTE_ITERATIONS) ne ""} {
+    set schedule [list $::env(ROUTE_ITERATIONS)]
+  }
+  if {$round > [llength $schedule]} {
+    set handle [open $round_file w]
+    puts $handle "none"
+    close $handle
+    return
+  }
+  set iterations [lindex $schedule [expr {$round - 1}]]
+  puts "detailed routing round $round: $iterations iterations"
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route -output_drc $drc_report -drc_report_iter_step 4 -droute_end_iter $iterations \
+      -output_maze $build_dir/maze.log -verbose 1
+  } message]
+  set output [utl::teeStringEnd]
+  if {$failed} {
+    set pins [lmap {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $output] {set pin}]
+    if {![llength $pins]} {
+      error $message
+    }
+    puts "detailed routing stopped on [llength $pins] pins without access point"
+    drop_pin_wires $pins
+    save_stage 5_route
+    set handle [open $round_file w]
+    puts $handle "access $pins"
+    close $handle
+    return
+  }
+  set violations [router_markers $drc_report]
+  puts "detailed routing round $round ends with $violations violations"
+  save_stage 5_route
+  set handle [open $round_file w]
+  puts $handle "violations $violations"
+  close $handle
+}
+
 # count the cells whose master matches a pattern
 proc cell_count {pattern} {
   return [llength [get_cells -quiet -filter "ref_name =~ $pattern"]]

@@ -4,9 +4,11 @@
 # the global routes in round 1, and the rounds go on until no marker is left or the level's
 # list of rounds ends. A round that stops on pins without an access point runs again, up to
 # five times, once their nets have lost their wires. The script fails while markers remain.
-# Environment: LEVEL, THREADS, and BUILD_DIR and ROUTE_ITERATIONS as route.tcl reads them.
+# Environment: LEVEL, THREADS, and BUILD_DIR and ROUTE_ITERATIONS as route.tcl reads them;
+# ROUTE_SCRIPT names the level's routing script (the top's is top_route.tcl).
 set -u
 build_dir=${BUILD_DIR:-build/$LEVEL}
+route_script=${ROUTE_SCRIPT:-flow/scripts/route.tcl}
 round_file=$build_dir/reports/route_round.txt
 mkdir -p "$build_dir/reports"
 cp "$build_dir/5_1_global.odb" "$build_dir/5_route.odb"
@@ -15,7 +17,7 @@ attempts=0
 violations=unknown
 while true; do
   rm -f "$round_file"
-  env ROUTE_STEP=detail ROUTE_ROUND=$round openroad -no_init -threads "$THREADS" -exit flow/scripts/route.tcl
+  env ROUTE_STEP=detail ROUTE_ROUND=$round openroad -no_init -threads "$THREADS" -exit "$route_script"
   status=$?
   if [ $status -ne 0 ] || [ ! -f "$round_file" ]; then
     echo "route_rounds: round $round failed (exit $status)"

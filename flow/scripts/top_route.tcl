@@ -12,11 +12,12 @@ if {[info exists ::env(ROUTE_STEP)]} {
 # Budgets count from the tree's mean arrival, so the constraints are read with the tree built.
 set ::clock_tree_built 1
 if {$route_step eq "detail"} {
-  open_stage $build_dir/5_1_global.odb
+  open_stage $build_dir/5_route.odb
 } else {
   open_stage $build_dir/4_cts.odb
 }
 set_propagated_clock [all_clocks]
+set_detail_padding
 set_wire_rc -clock -layer M5
 
 # Signals route on M2 to M7 and M8 and M9 carry only power. The partitions' abstracts block
@@ -116,25 +117,6 @@ if {$route_step eq "global"} {
   exit
 }
 
-# Route in detail. The marker report is rewritten every few iterations, so that the
-# remaining hot spots can be read while the router runs.
-set drc_report $report_dir/route_drc.rpt
-file delete -force $drc_report
-set iterations 64
-if {[info exists ::env(ROUTE_ITERATIONS)] && $::env(ROUTE_ITERATIONS) ne ""} {
-  set iterations $::env(ROUTE_ITERATIONS)
-}
-detailed_route -output_drc $drc_report -drc_report_iter_step 4 -droute_end_iter $iterations \
-  -output_maze $build_dir/maze.log -verbose 1
-set violations 0
-if {[file exists $drc_report]} {
-  set handle [open $drc_report]
-  set violations [regexp -all -line {^violation type} [read $handle]]
-  close $handle
-}
-puts "detailed routing ends with $violations violations"
-
-save_stage 5_route
-if {$violations} {
-  error "detailed routing left $violations violations, see $drc_report"
-}
+# Route in detail, one round in this process (detail_route_round in platform.tcl), on the
+# database of the round before; flow/scripts/route_rounds.sh runs the rounds.
+detail_route_round

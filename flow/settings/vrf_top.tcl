@@ -21,6 +21,14 @@ set cut_pitch_m8_m9 0.114
 # inflation spread the issue and debug logic along the north strip for 51 ps of setup, so
 # placement is driven by timing alone, at a density that keeps those cones together.
 set place_density 0.80
+# Padding spreads the cones that the density keeps together. At 0.80 and one site of padding
+# the issue logic filled the north strip's middle to 60% of its area (bins of 6.5 x 4.3 um up to
+# 0.67), and detailed routing stood at 2,251 markers after 15 iterations, almost all there (run
+# R16). Four sites of padding in global placement and one in legalization take the fullest bin
+# to 0.53 and 22 bins over half full to 2, at -7.3 ps after placement against -113.6 (run R17).
+# A lower density does not place: the slot lookup's fence stalls global placement (GPL-0305).
+set place_padding 4
+set detail_padding 1
 
 # Fence the slot tables' copy of the result slot beside the slot tables in the north strip.
 # Left free, timing-driven placement put it by the result pins in the south strip, and every
@@ -77,6 +85,8 @@ set hold_margin 5
 set hold_buffer_percent 50
 
 # routing
+set route_first_iterations 16
+set route_round_iterations {16 16 16}
 set routing_adjustments {M2 0.1 M3 0.05 M4 0.1 M5 0.05 M6 0.05 M7 0.05}
 set route_hold_margin 0
 set eco_hold_margin 5
