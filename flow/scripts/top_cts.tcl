@@ -321,10 +321,31 @@ proc partition_excess {target} {
   }
   return $excess
 }
+# The registers' tree as it hangs on the root now: a tree root that the repeaters have put
+# behind a chain is reached through the chain's first repeater. Moving the tree root itself
+# left that repeater driving nothing (clkrep_29 in run R17) and the root's wire unrepeated.
+proc tree_loads {} {
+  global tree_roots clock_net
+  set loads {}
+  foreach iterm $tree_roots {
+    set load $iterm
+    while {[$load getNet] ne $clock_net} {
+      set driver [[$load getNet] getFirstOutput]
+      if {$driver eq "NULL" || ![string match clkrep_* [[$driver getInst] getName]]} {
+        error "tree root [[$iterm getInst] getName] is not on the root's net or behind its repeaters"
+      }
+      set load [[$driver getInst] findITerm A]
+    }
+    if {$load ni $loads} {
+      lappend loads $load
+    }
+  }
+  return $loads
+}
 set target [balance_target]
 set tree_delay 0
 if {[partition_excess $target] > 0} {
-  set tree_head [add_buffer $clock_root_buffer clkbuf_top_tree $clock_net $tree_roots $port_x [expr {$port_y - [ord::microns_to_dbu 3.0]}]]
+  set tree_head [add_buffer $clock_root_buffer clkbuf_top_tree $clock_net [tree_loads] $port_x [expr {$port_y - [ord::microns_to_dbu 3.0]}]]
   incr tree_delay
   settle
   set target [balance_target]
@@ -483,6 +504,29 @@ read_level_sdc
 set_propagated_clock [all_clocks]
 set_flow_dont_use
 estimate_parasitics -placement
+# every clock buffer that the tree stage added still drives a load
+proc loadless_clock_drivers {} {
+  set names {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    set loads [llength [lmap iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set iterm
+    }]]
+    if {!$loads && ![llength [$net getBTerms]]} {
+      lappend names [[[$net getFirstOutput] getInst] getName]
+    }
+  }
+  return $names
+}
+set loadless [loadless_clock_drivers]
+if {[llength $loadless]} {
+  error "clock drivers without a load: $loadless"
+}
 save_stage 4_2_balanced
 set setup_before [sta::worst_slack -max -scene ss]
 set hold_before [sta::worst_slack -min -scene ff]
