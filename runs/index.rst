@@ -53,6 +53,16 @@ R16   trial     vrf_top    placement    \-        \-       \-         \-       \
 R16   ac355af   vrf_lane   sign-off     -106.6    \-       -18.5      0        13     4,579.6     r16_routing_rounds
 R16   ac355af   vrf_mask   sign-off     -112.8    \-       -12.6      0        687    4,060.0     r16_routing_rounds
 R16   bad6057   vrf_top    detail route \-        \-       \-         0        2,251  \-          r16_routing_rounds
+R17   trial     vrf_top    placement    -7.3      -20.2    \-         \-       \-     \-          r17_top_padding
+R17   e8e3ced   vrf_top    placement    -4.0      -11.7    -35.5      \-       \-     1,825.0     r17_top_padding
+R17   e8e3ced   vrf_top    clock tree   -59.2     -378.2   +4.3       \-       \-     \-          r17_top_padding
+R17   e8e3ced   vrf_top    global route -241.2    -641.8   -4.0       0        \-     \-          r17_top_padding
+R17   e8e3ced   vrf_top    detail route \-        \-       \-         0        137    \-          r17_top_padding
+R17   e8e3ced   vrf_mask   sign-off     -110.9    \-       -12.6      0        123    4,060.0     r17_top_padding
+R17   e8e3ced   vrf_top    sign-off     -227.1    \-       -24.5      0        137    2,368.0     r17_top_padding
+R17   e8e3ced   vrf_top    detail route \-        \-       \-         0        33     \-          r17_top_padding
+R17   e8e3ced   vrf_top    sign-off     -227.3    \-       -24.7      0        33     2,368.0     r17_top_padding
+R17   e8e3ced   all        flat timing  -562.8    -119,955 -21.1      \-       \-     \-          r17_top_padding
 ===== ========= ========== ============ ========= ======== ========== ======== ====== =========== ==========
 
 Areas are placed standard-cell area without macros, taps or fill. Rows marked ``trial`` ran
@@ -60,4 +70,6 @@ outside ``make``: R06 on copies of the R04 placements, with the overflow of a tr
 route, R14 from the floorplan with changed settings, stopped after a few iterations of
 detailed routing (lane after iteration 3, mask after iteration 0), and R16's top trials, one to
 global route (scan feed repeaters) and one that stopped in global placement (density 0.60). R16's
-top detailed route is the count after iteration 15, with the router still running.
+top detailed route is the count after iteration 15, with the router still running. R17's top
+trial is the padded placement pC of its record, on a copy of the power grid; its other four
+placement trials are listed there.

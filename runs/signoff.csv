@@ -20,25 +20,25 @@ vrf_mask,core_area_um2,6018.62
 vrf_mask,die_area_um2,6038.69
 vrf_mask,excepted_endpoints,0
 vrf_mask,exceptions,2
-vrf_mask,hold_slack_ns,-0.012622
+vrf_mask,hold_slack_ns,-0.012589
 vrf_mask,period_ns,1.111
-vrf_mask,power_mw,5.69232
-vrf_mask,setup_slack_ns,-0.112775
+vrf_mask,power_mw,5.69285
+vrf_mask,setup_slack_ns,-0.110878
 vrf_mask,synth_cells,22396
 vrf_mask,timed_endpoints,21014
-vrf_mask,wire_length_um,252080
+vrf_mask,wire_length_um,252108
 vrf_top,bench_cycles,1342
 vrf_top,bench_ops_per_cycle,1
-vrf_top,cell_area_um2,2316.27
+vrf_top,cell_area_um2,2368
 vrf_top,core_area_um2,70424.9
 vrf_top,die_area_um2,70627.9
 vrf_top,excepted_endpoints,572
 vrf_top,exceptions,11
-vrf_top,hold_slack_ns,-0.070075
+vrf_top,hold_slack_ns,-0.024703
 vrf_top,max_delays_ns,1.111
 vrf_top,period_ns,1.111
-vrf_top,power_mw,408.519
-vrf_top,setup_slack_ns,-0.187879
-vrf_top,synth_cells,8667
-vrf_top,timed_endpoints,15962
-vrf_top,wire_length_um,365691
+vrf_top,power_mw,410.083
+vrf_top,setup_slack_ns,-0.227328
+vrf_top,synth_cells,8805
+vrf_top,timed_endpoints,15944
+vrf_top,wire_length_um,380999

@@ -6,42 +6,44 @@ unit, in ASAP7 at 900 MHz. It holds 128 physical vector registers in four 128-bi
 cycle, delivers its three operands and byte enables four cycles later, and writes every execution
 result and load return as a merge under the byte enables of its operation.
 
-![Placed top level with its five partitions](runs/vrf_top_place.png)
+![Routed top level with its five partitions (run R17)](runs/vrf_top_route.png)
 
 The design is **not signed off**. The RTL is **frozen** at commit `413d3a7`: any later RTL
 change needs a reason from a report, a review or a failing test, recorded in the specification's
 changes from the first plan. Two have been made since, both for setup misses of run R13 in the
 debug access: the vector write strobes into the lanes (`94c4581`) and the mask read's control of
 the C1 selects (`9bc1dd4`). Every level has been taken through clock tree, routing and final
-stages to a GDS, and the top's GDS holds both partitions' (runs R11 and R12). Detailed routing
-now runs in rounds, each restarting the router on the wires of the round before (run R16): the
-partitions' routes on the current RTL are down to 13 violations in the lane and 687 in the mask,
-and both sign-off runs end OPEN (lane 21 checks passed, mask 20). The top on the current RTL was
-still in detailed routing (2,251 violations after 16 iterations, in the north strip's middle)
-when this was written, so its sign-off and flat timing still stand at run R13 on the frozen RTL.
-Every open item stands in `signoff/pending` with its reason and figure.
+stages to a GDS, and the top's GDS holds both partitions' (runs R11 and R12). On the current
+RTL, every level has been routed to a GDS and run through `signoff run` in both modes (runs R16
+and R17): detailed routing runs in rounds, each restarting the router on the wires of the round
+before, and the top's placement pads its cells, which took its router from 2,251 violations
+after 15 iterations (R16) to 137 after its first round and 33 after its second (R17). Lane (13
+violations), mask (123) and top (33) all end OPEN (21, 20 and 21 checks passed), with no ECO repair, since none of the
+routes is clean. Flat timing across the hierarchy at SS and FF in both modes, the own checks
+and the scan shift through all 167 chains ran on those routed levels (run R17). Every open item
+stands in `signoff/pending` with its reason and figure.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.111 ns, setup at SS with OCV | sign-off on routes with violations, no ECO: lane -106.6 ps, mask -112.8 ps (R16), top -187.9 ps (R13, frozen RTL); top global route on the new RTL -110.0 ps (R16) | open |
+| Core clock | 1.111 ns, setup at SS with OCV | sign-off on routes with violations, no ECO: lane -106.6 ps (R16), mask -110.9 ps, top -227.3 ps on a scan feed and -74.3 ps on the worst functional path (R17) | open |
 | Throughput | one operation a cycle | `ops_per_cycle` 1.000, at D = 3, 4, 5 and 6 | R02, R03, R12 |
 | Operand latency | at the south edge by C4 | C4, checked on every bundle by the testbench | R02 |
 | Result to dependent | next cycle, merged | merge-now path, checked at every bypass distance | R02 |
-| Size | about 114,000 cells, 48 macros | routed: 4 x 25,072 lane, 24,225 mask (R15), 17,572 top (R12): 142,085 cells, 48 macros (D = 6) | R12, R15 |
+| Size | about 114,000 cells, 48 macros | routed: 4 x 25,072 lane, 24,225 mask (R15), 17,870 top (R17): 142,383 cells, 48 macros (D = 6) | R15, R17 |
 | Starting utilization | lanes 56%, mask 60% | 55.9%, 59.5% | R10, R13 |
 | Outline | 2:1, long side south | 375.84 x 187.92 um | R05 |
 | Channels | at most 10 um | 8.64 um | R10 |
-| Scan chains | at most 250 flops | lane 216 to 217, mask 181 to 182, top 181 to 217 on `clk` and 146 on `dbg_clk`; all 167 chains (34,810 flops) shift correctly on the routed netlists | R13 |
-| SLVT share | at most 28% of cells | lane 0.01%, mask 0.01% (routed, R16), top 1.9% (placed, R13) | R13, R16 |
+| Scan chains | at most 250 flops | lane 216 to 217, mask 181 to 182, top 181 to 217 on `clk` and 146 on `dbg_clk`; all 167 chains (34,805 flops) shift correctly on the routed netlists | R17 |
+| SLVT share | at most 28% of cells | lane 0.01%, mask 0.01% (R16), top 2.01%, die 0.26% (R17), routed | R16, R17 |
 | Line and branch coverage | 90%, in CI | 100% and 100% at every level, run by `make ci` | R02, R12 |
 | Mutants caught | 85% and 70% (control) | top 100% and 100%, lane 93%, mask 100% and 95% | R02, R12 |
-| Hold | SS and FF, 8 ps uncertainty | sign-off at ff, routes with violations, no ECO: lane -18.5 ps, mask -12.6 ps (R16), top -70.1 ps (R13) | open |
-| Clock-pin slew | 60 ps at typical | sign-off at tt: lane passes, mask 62.1 ps on 4 pins (R16), top 121.9 ps (R13) | open |
-| Static IR drop | 2% per rail (0.4% a partition, 1.6% top) | mask passes, lane 0.78% on VDD and 0.60% on VSS (R16), top 3.06% on VDD and 6.26% on VSS from the bump sites (R13; the grid halo of R14 restores the stacks under the worst VSS rail) | R13, R16, open |
-| Routing, DRC, LVS | clean | lane 13, mask 687 violations after the routing rounds (R16), top 209 (R12, frozen RTL); LVS shorts 3 (lane), 78 (mask) | R12, R16, open |
-| Flat timing | SS and FF, every mode | on the frozen RTL: func setup -282.3 ps at ss, hold -123.4 ps at ff; shift: setup met, hold -123.4 ps at ff; all six SPEF files annotated; not run on the current RTL | R13, open |
+| Hold | SS and FF, 8 ps uncertainty | sign-off, routes with violations, no ECO: lane -18.5 ps at ff (R16), mask -12.6 ps at ff, top -24.7 ps at ss and -22.2 ps at ff (R17) | open |
+| Clock-pin slew | 60 ps at typical | sign-off at tt: lane passes (R16), mask 62.1 ps on 4 pins, top 63.9 ps on 3 pins (R17) | open |
+| Static IR drop | 2% per rail (0.4% a partition, 1.6% top) | mask passes (R17), lane 0.78% on VDD and 0.60% on VSS (R16), top 3.15% on VDD and 3.17% on VSS from the bump sites (R17) | R16, R17, open |
+| Routing, DRC, LVS | clean | router violations: lane 13 (R16), mask 123, top 33 (R17); LVS shorts 3, 28 and 4; DRC in the sampled windows: mask 6 markers, top 781, all inside the lanes' register-file macro columns (R17) | R16, R17, open |
+| Flat timing | SS and FF, every mode | func setup -562.8 ps at ss on a scan feed into lane 0, -176.8 ps on the worst functional path; hold -18.0 ps at ss, -21.1 ps at ff; shift: setup met, hold as func; six SPEF files read, one load-less clock repeater left unannotated | R17, open |
 
 The run records are in `runs/`, and the table of runs in `runs/index.rst`. Figures that rest on
 the register-file macros' typical-only timing view are estimates.
@@ -68,7 +70,7 @@ Other targets:
 |---|---|
 | `make synth` | each level's netlist, `build/<level>/synth.v` |
 | `make place` | each level through detailed placement, `build/<level>/3_place.odb` |
-| `make build/<level>/6_final.gds` | a level through clock tree, routing, ECO and fill to its GDS (the top merges the partitions' GDS); the partitions' detailed routing runs in the rounds of their settings (`flow/scripts/route_rounds.sh`); `ROUTE_ITERATIONS=N` caps detailed routing at one round, keeps the database with its violations for the later stages; the ECO repairs only a route without violations |
+| `make build/<level>/6_final.gds` | a level through clock tree, routing, ECO and fill to its GDS (the top merges the partitions' GDS); every level's detailed routing runs in the rounds of its settings (`flow/scripts/route_rounds.sh`); `ROUTE_ITERATIONS=N` caps detailed routing at one round, keeps the database with its violations for the later stages; the ECO repairs only a route without violations |
 | `make signoff` | every level to GDS, `signoff run` on each, then `make checks flat-timing scan-shift`; fails where any fails |
 | `make views` | the hand-off views in `build/views`: merged GDS, the top's LEF and Liberty per corner, the assembled netlist, SPEF of each level, the SDC and the pin order |
 | `make checks-placed`, `make scan-shift-placed` | the own checks and the shift simulation on the placed levels |
