@@ -201,10 +201,19 @@ were the top's own routing markers at x 180 um, y 186 um; in round 2 no window h
 top's 33, so its GDS is not shown free of them. All other markers lie inside the lanes: 773
 M4.W.3, vertical M4 edges 0.096 um long (twice the minimum width), in the register-file macro
 columns, most at x 32 to 41 um of the lane across the backs of the lo odd and hi even columns,
-and 6 M4.AUX.3 and 2 M4.W.5 beside them. The macros are black boxes to the deck, taken as their
-LEF pins, and the macro's abstract draws its VDD and VSS stripes on M4 0.096 um tall; the lane's
-own sign-off (36 of 136 windows) reported none of these. Whether they come from the macros'
-stripes alone or from the lane's wires on them was not resolved in this run.
+and 6 M4.AUX.3 and 2 M4.W.5 beside them. Each sits at a via of the lane grid's M5 straps onto a
+macro's M4 supply stripe: in lane 1 the marker at x 160.068 um, y 168.18 um is the M4 pad of the
+VSS via at x 71.076 to 71.292 um, y 155.76 to 155.856 um of the lane, on ``u_sram_c_odd_hi``,
+whose abstract draws its VDD and VSS stripes on M4 0.096 um tall. Alone, the pad is an M4 shape of
+twice the minimum width; on the stripe it would not be. The lane's own run takes its black-box
+macros as their LEF pins and reported none of these; the top's run gives no such note for the
+macros inside the lanes' GDS.
+
+A trial run of the top's DRC alone (``--only drc``, from a copy of the configuration in which
+the register-file macro's entry also names its LEF and Liberty from the platform,
+``/var/cache/farandole/s6/vrf_top_bb.toml``) found the same 773 M4.W.3 markers on the same 145
+windows. Whether the top's run should take the macros inside a hardened block as their LEF pins,
+as the block's own run does, or the lanes' GDS should carry the stripes, is left to the next pass.
 
 Own checks, flat timing and scan shift
 --------------------------------------
@@ -277,7 +286,10 @@ What the next pass takes up
 * The tree stage's fix for load-less repeaters (above), and the top from its tree onwards.
 * The partitions' remaining markers (lane 13 at the macros' pins, mask 123 in two spots of the
   register array), and their setup misses, which need an ECO on a clean route.
-* The M4.W.3 markers that the top's deck finds in the lanes' macro columns.
+* The M4.W.3 markers that the top's deck finds at the grid's vias on the lanes' macros.
+* The mask's scan-enable net to the split clock gates (0.58 ns of slew at ss): one BUFx24 drives
+  129 loads over 87 um of height on 270 um of routed wire, and the repair after global routing
+  keeps scan_en's case analysis, under which repair_design leaves the net alone.
 
 Commands
 --------
