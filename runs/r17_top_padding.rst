@@ -249,6 +249,11 @@ Own checks, flat timing and scan shift
 3, 10, 20 and 150 and the shift fails on exactly those, and on lanes 1 to 3's copies of chain 20
 (52, 84, 116).
 
+``make views``, told with ``-o`` that the final files copied in without stamps are current, then
+wrote the hand-off views of R17's top into ``build/views``: the merged GDS, the assembled netlist,
+the top's LEF and Liberty at ss, tt and ff (abstract stage, 1.2 min), each level's SPEF, the SDC
+of both modes and the pin order.
+
 The load-less clock repeater
 ----------------------------
 
@@ -314,6 +319,8 @@ All from ``/work/main``, with ``build`` a link to ``/var/cache/farandole/build``
    signoff run signoff/vrf_top.toml -j 6 --record --out build/signoff/vrf_top
    make checks CHECKS_JOBS=4
    make scan-shift scan-shift-test
+   make views -o build/vrf_top/6_final.gds -o build/vrf_top/6_final.odb -o build/vrf_top/assembled.v \
+     -o build/vrf_lane/6_final.spef -o build/vrf_mask/6_final.spef -o build/vrf_top/6_final.spef
 
 The placement trials ran ``global_place.tcl`` and ``detail_place.tcl`` with ``BUILD_DIR`` and
 ``SETTINGS_TRIAL`` on copies of the top's power grid. ``scratch/finish_dir.sh`` and the probe
