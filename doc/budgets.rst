@@ -272,6 +272,11 @@ A buffer of the top drives each partition input, so the functional and shift SDC
 ``BUFx4_ASAP7_75t_L`` as the driving cell. Each output is loaded with 5 fF, which is the input
 of such a buffer (0.5 fF) and about 25 um of wire at 0.17 fF/um.
 
+The top's SDCs also limit slew to 320 ps at every pin, which is the cells' own limit. The
+partitions' timing views give their pins no limit, and without the SDC's the repair after global
+routing left the scan feed from ``scan_in[24]`` to lane 0 with 1.37 ns of slew at the lane's pin
+and -241 ps of setup (run R17). With the limit the same stage buffered it (run R18).
+
 Timing views
 ------------
 

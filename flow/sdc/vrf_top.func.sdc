@@ -39,6 +39,10 @@ if {![info exists timing_views]} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 }
 set_load 5 [all_outputs]
+# The cells' libraries limit slew to 320 ps, but the partitions' timing views give their
+# pins no limit, so repair left a 360 um scan feed into lane 0 with 1.37 ns of slew at
+# u_lane0/scan_in[13] after global routing (run R17). The limit holds at every pin.
+set_max_transition 320 [current_design]
 
 # budgets count from the mean clock arrival
 source /opt/signoff/sdc.tcl
