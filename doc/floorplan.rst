@@ -231,6 +231,15 @@ by one; the partitions and the well taps beside them keep no padding. The fulles
 half and the fullest to 67%, and setup after placement stands at -4.0 ps (run R17). A lower target density does not place: the slot lookup's small fence stalls global
 placement until it diverges (``GPL-0305``).
 
+No cell is placed under the top's M7 straps in the strips and channels. The stacks from the
+rails to M7 take M2 and M3 at every rail under a strap, and 30 of the 33 markers that the router
+left in run R17 were M3 shorts to them beside pins of the issue logic. Legalization therefore
+meets a placement blockage under each strap, 0.544 um wide every 3.888 um, which leaves the
+fences and the well taps clear. Global placement runs without them, because it counts their area
+into every fence region and then diverges (``GPL-0304``), so legalization moves the cells from
+under the straps, for 32 ps of setup after placement that the tree's repair takes back (run
+R18).
+
 Top pins
 ~~~~~~~~
 

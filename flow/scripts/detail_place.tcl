@@ -29,6 +29,62 @@ if {[sta::worst_slack -max -scene ss] < 0} {
   set_flow_dont_use
 }
 
+# Keep cells out from under the top's M7 straps. The stacks from the rails to M7 take M2 and
+# M3 at every rail there, and 30 of the router's 33 markers of run R17 were M3 shorts to them
+# beside the pins of the issue logic under the straps. Global placement is left without
+# these blockages, because it counts them into every fence's area and diverges (GPL-0304).
+# Partitions, fences and tap cells stay clear of them.
+if {[info exists stack_keepout] && $stack_keepout} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set clear {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
+      set bbox [$inst getBBox]
+      lappend clear [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]]
+    }
+  }
+  if {[dict exists $level_plan fences]} {
+    foreach fence [dict get $level_plan fences] {
+      lappend clear [lmap value [dict get $fence box] {ord::microns_to_dbu $value}]
+    }
+  }
+  set blockages 0
+  foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne "M7"} {
+          continue
+        }
+        set x0 [$box xMin]
+        set x1 [$box xMax]
+        set spans {}
+        foreach area $clear {
+          lassign $area area_x0 area_y0 area_x1 area_y1
+          if {$area_x1 > $x0 && $area_x0 < $x1} {
+            lappend spans [list $area_y0 $area_y1]
+          }
+        }
+        set y [$core yMin]
+        foreach span [lsort -integer -index 0 $spans] {
+          lassign $span low high
+          if {$low > $y} {
+            odb::dbBlockage_create $block $x0 $y $x1 $low
+            incr blockages
+          }
+          set y [expr {max($y, $high)}]
+        }
+        if {$y < [$core yMax]} {
+          odb::dbBlockage_create $block $x0 $y $x1 [$core yMax]
+          incr blockages
+        }
+      }
+    }
+  }
+  puts "placement blockages under the M7 straps: $blockages"
+}
+
 # Keep a site free on each side of every cell. Abutted cells crowded the pins on M1 and M2,
 # and detailed routing began at 34,664 violations in the mask without it (run R11).
 set_detail_padding

@@ -29,6 +29,9 @@ set place_density 0.80
 # A lower density does not place: the slot lookup's fence stalls global placement (GPL-0305).
 set place_padding 4
 set detail_padding 1
+# Cells stay out from under the M7 straps, where the stacks to the rails take M2 and M3 (run
+# R18).
+set stack_keepout 1
 
 # Fence the slot tables' copy of the result slot beside the slot tables in the north strip.
 # Left free, timing-driven placement put it by the result pins in the south strip, and every
