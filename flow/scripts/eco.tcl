@@ -55,16 +55,28 @@ set capped [router_markers $report_dir/route_drc.rpt]
 if {$capped} {
   puts "detailed routing left $capped violations: no repair"
 }
+set constant_ports [get_ports -quiet {scan_en test_mode}]
+unset_case_analysis $constant_ports
+set slew_before [sta::max_slew_violation_count]
+set_case_analysis 0 $constant_ports
+puts "routed: $slew_before pins over their slew limit"
 set repaired 0
-if {!$capped && ($setup_before < 0 || $hold_before < $eco_hold_margin)} {
+if {!$capped && ($setup_before < 0 || $hold_before < $eco_hold_margin || $slew_before)} {
   # keep every cell where it is
   set places {}
   foreach inst [$block getInsts] {
     dict set places [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
   }
 
-  # repair setup first, then hold with the margin that flat timing needs
+  # Repair slew and load first, with scan_en's case analysis lifted as in placement. Under it
+  # repair leaves the constant net alone, and the mask's enable to its split clock gates kept
+  # 0.58 ns of slew at ss on its routed wire (run R17).
   global_route -start_incremental
+  unset_case_analysis $constant_ports
+  repair_design
+  set_case_analysis 0 $constant_ports
+
+  # repair setup, then hold with the margin that flat timing needs
   repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
   unset_dont_use [get_lib_cells HB*$lvt_suffix]
   repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $setup_margin \
@@ -137,15 +149,20 @@ report_checks -path_delay min -scenes ff -group_path_count 5 -format full_clock_
   -fields {slew cap input_pins fanout} -digits 1 > $report_dir/eco_hold_ff.rpt
 report_checks -path_delay max -scenes ss -group_path_count 5 -format full_clock_expanded \
   -fields {slew cap input_pins fanout} -digits 1 > $report_dir/eco_setup_ss.rpt
+unset_case_analysis $constant_ports
+set slew_after [sta::max_slew_violation_count]
+set_case_analysis 0 $constant_ports
 set summary [open $report_dir/eco_summary.txt w]
 foreach {name value} [list \
   setup_ss_before_ps [format %.1f $setup_before] \
   hold_ff_before_ps [format %.1f $hold_before] \
+  slew_pins_before $slew_before \
   changed_cells $repaired \
   wns_ss_ps [format %.1f [sta::worst_slack -max -scene ss]] \
   tns_ss_ps [format %.1f [sta::total_negative_slack -max -scene ss]] \
   hold_ff_ps [format %.1f [sta::worst_slack -min -scene ff]] \
-  hold_ss_ps [format %.1f [sta::worst_slack -min -scene ss]]] {
+  hold_ss_ps [format %.1f [sta::worst_slack -min -scene ss]] \
+  slew_pins $slew_after] {
   puts $summary "$name $value"
   puts "$name $value"
 }

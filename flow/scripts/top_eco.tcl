@@ -54,10 +54,15 @@ set capped [router_markers $report_dir/route_drc.rpt]
 if {$capped} {
   puts "detailed routing left $capped violations: no repair"
 }
+set constant_ports [get_ports -quiet {scan_en test_mode}]
+unset_case_analysis $constant_ports
+set slew_before [sta::max_slew_violation_count]
+set_case_analysis 0 $constant_ports
+puts "routed: $slew_before pins over their slew limit"
 set repaired 0
 set swapped 0
 set attempted 0
-if {!$capped && ($setup_before < 0 || $hold_before < $eco_hold_margin)} {
+if {!$capped && ($setup_before < 0 || $hold_before < $eco_hold_margin || $slew_before)} {
   set attempted 1
   # Keep every cell where it is. A cell and its SLVT twin share their layout, so a change
   # of threshold alone keeps the cell's wires.
@@ -73,10 +78,16 @@ if {!$capped && ($setup_before < 0 || $hold_before < $eco_hold_margin)} {
     dict set masters [$inst getName] [[$inst getMaster] getName]
   }
 
-  # Setup misses left after global routing are logic in the debug paths, which sizing and
-  # buffers did not mend there, so setup only swaps thresholds and no wire moves. Hold then
-  # gets buffers with the margin that flat timing needs.
   global_route -start_incremental
+
+  # repair slew and load, scan_en's net too
+  unset_case_analysis $constant_ports
+  repair_design
+  set_case_analysis 0 $constant_ports
+
+  # Setup misses left after global routing are logic in the debug paths, which sizing and
+  # buffers did not mend there, so setup only swaps thresholds. Hold then gets buffers with
+  # the margin that flat timing needs.
   allow_slvt
   repair_timing -setup -setup_margin $setup_margin -sequence vt_swap -skip_last_gasp
   set_flow_dont_use
@@ -174,16 +185,21 @@ report_checks -path_delay min -scenes ff -group_path_count 5 -format full_clock_
   -fields {slew cap input_pins fanout} -digits 1 > $report_dir/eco_hold_ff.rpt
 report_checks -path_delay max -scenes ss -group_path_count 5 -format full_clock_expanded \
   -fields {slew cap input_pins fanout} -digits 1 > $report_dir/eco_setup_ss.rpt
+unset_case_analysis $constant_ports
+set slew_after [sta::max_slew_violation_count]
+set_case_analysis 0 $constant_ports
 set summary [open $report_dir/eco_summary.txt w]
 foreach {name value} [list \
   setup_ss_before_ps [format %.1f $setup_before] \
   hold_ff_before_ps [format %.1f $hold_before] \
+  slew_pins_before $slew_before \
   changed_cells $repaired \
   threshold_swaps $swapped \
   wns_ss_ps [format %.1f [sta::worst_slack -max -scene ss]] \
   tns_ss_ps [format %.1f [sta::total_negative_slack -max -scene ss]] \
   hold_ff_ps [format %.1f [sta::worst_slack -min -scene ff]] \
-  hold_ss_ps [format %.1f [sta::worst_slack -min -scene ss]]] {
+  hold_ss_ps [format %.1f [sta::worst_slack -min -scene ss]] \
+  slew_pins $slew_after] {
   puts $summary "$name $value"
   puts "$name $value"
 }
