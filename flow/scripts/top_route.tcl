@@ -117,6 +117,47 @@ if {$route_step eq "global"} {
   exit
 }
 
+# Drop the supply stacks within a micron of the markers that the round before left. In the
+# issue logic's corner the router kept 23 markers around one VSS stack to M7 through a round
+# of 16 iterations (run R18). Each rail there keeps the stacks under the straps on either side.
+set stack_clear_margin 1.0
+if {$::env(ROUTE_ROUND) > 1 && [router_markers $report_dir/route_drc.rpt]} {
+  set handle [open $report_dir/route_drc.rpt]
+  set markers [regexp -all -inline {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} [read $handle]]
+  close $handle
+  set areas {}
+  foreach {match x0 y0 x1 y1} $markers {
+    lappend areas [lmap value [list [expr {$x0 - $stack_clear_margin}] [expr {$y0 - $stack_clear_margin}] \
+      [expr {$x1 + $stack_clear_margin}] [expr {$y1 + $stack_clear_margin}]] {ord::microns_to_dbu $value}]
+  }
+  set dropped 0
+  foreach supply {VDD VSS} {
+    foreach swire [[[ord::get_db_block] findNet $supply] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia]} {
+          continue
+        }
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+          set via [$box getBlockVia]
+        }
+        if {[[$via getBottomLayer] getName] ni {M2 M3 M4 M5 M6}} {
+          continue
+        }
+        foreach area $areas {
+          lassign $area x0 y0 x1 y1
+          if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+            odb::dbSBox_destroy $box
+            incr dropped
+            break
+          }
+        }
+      }
+    }
+  }
+  puts "dropped $dropped supply vias beside [expr {[llength $markers] / 5}] markers"
+}
+
 # Route in detail, one round in this process (detail_route_round in platform.tcl), on the
 # database of the round before; flow/scripts/route_rounds.sh runs the rounds.
 detail_route_round
