@@ -20,6 +20,11 @@ set fill_masters $filler_cells
 foreach cell $filler_cells {
   lappend fill_masters [string map [list $lvt_suffix $slvt_suffix] $cell]
 }
+# The placement blockages under the M7 straps would leave their rows without fill, and with
+# them the n-well unbroken to the taps (2,476 n-wells without a tap in sign-off, run R18).
+foreach blockage [$block getBlockages] {
+  odb::dbBlockage_destroy $blockage
+}
 filler_placement $fill_masters
 global_connect
 check_placement -verbose

@@ -130,11 +130,16 @@ if {$::env(ROUTE_ROUND) > 1 && [router_markers $report_dir/route_drc.rpt]} {
     lappend areas [lmap value [list [expr {$x0 - $stack_clear_margin}] [expr {$y0 - $stack_clear_margin}] \
       [expr {$x1 + $stack_clear_margin}] [expr {$y1 + $stack_clear_margin}]] {ord::microns_to_dbu $value}]
   }
-  set dropped 0
+  set stacks {}
+  set vias {}
+  set patches {}
   foreach supply {VDD VSS} {
     foreach swire [[[ord::get_db_block] findNet $supply] getSWires] {
       foreach box [$swire getWires] {
         if {![$box isVia]} {
+          if {[[$box getTechLayer] getName] in {M3 M4 M5 M6} && [$box getDX] <= 1000 && [$box getDY] <= 1000} {
+            lappend patches $box
+          }
           continue
         }
         set via [$box getTechVia]
@@ -144,18 +149,39 @@ if {$::env(ROUTE_ROUND) > 1 && [router_markers $report_dir/route_drc.rpt]} {
         if {[[$via getBottomLayer] getName] ni {M2 M3 M4 M5 M6}} {
           continue
         }
+        set center [list [expr {[$box xMin] + [$box xMax]}] [expr {[$box yMin] + [$box yMax]}]]
+        dict lappend vias $center $box
         foreach area $areas {
           lassign $area x0 y0 x1 y1
           if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
-            odb::dbSBox_destroy $box
-            incr dropped
+            dict set stacks $center 1
             break
           }
         }
       }
     }
   }
-  puts "dropped $dropped supply vias beside [expr {[llength $markers] / 5}] markers"
+
+  # Drop each such stack whole, with the metal patches on its way up. Dropped via by via, it
+  # left 18 patches on M5 and M6 without a connection (PSM-0038 in sign-off, run R18).
+  set dropped 0
+  dict for {center flag} $stacks {
+    foreach box [dict get $vias $center] {
+      odb::dbSBox_destroy $box
+      incr dropped
+    }
+  }
+  foreach box $patches {
+    foreach center [dict keys $stacks] {
+      lassign $center x y
+      if {2 * [$box xMin] <= $x && $x <= 2 * [$box xMax] && 2 * [$box yMin] <= $y && $y <= 2 * [$box yMax]} {
+        odb::dbSBox_destroy $box
+        incr dropped
+        break
+      }
+    }
+  }
+  puts "dropped $dropped supply vias and patches beside [expr {[llength $markers] / 5}] markers"
 }
 
 # Route in detail, one round in this process (detail_route_round in platform.tcl), on the
