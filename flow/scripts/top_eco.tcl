@@ -137,22 +137,11 @@ if {!$capped && ($setup_before < 0 || $hold_before < $eco_hold_margin || $slew_b
     }
   }
 
-  # Every other net of a cell on a touched net is routed again too. With their old wires in
-  # place the router found no access point on a register's SE pin (DRT-1231), though that pin's
-  # net was not touched.
-  set neighbours {}
-  dict for {name net} $touched {
-    foreach iterm [$net getITerms] {
-      foreach other [[$iterm getInst] getITerms] {
-        set other_net [$other getNet]
-        if {$other_net ne "NULL" && [$other_net getSigType] ni {POWER GROUND}} {
-          dict set neighbours [$other_net getName] $other_net
-        }
-      }
-    }
-  }
-  set touched [dict merge $touched $neighbours]
-  puts "routing [dict size $touched] nets again"
+  # Only the touched nets lose their wires. Routing every other net of their cells again as
+  # well, for a register's SE pin that had lost its access point (DRT-1231), took in the clock
+  # and scan-enable nets: 4,190 nets for 113 changed cells, and the router still stood at 821
+  # markers after 9 iterations (run R18). Pins without an access point now lose their nets'
+  # wires when the router names them, as in the routing rounds.
   dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -165,7 +154,19 @@ if {!$capped && ($setup_before < 0 || $hold_before < $eco_hold_margin || $slew_b
   global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
   set drc_report $report_dir/eco_drc.rpt
   file delete -force $drc_report
-  detailed_route -output_drc $drc_report -verbose 1
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $drc_report -verbose 1} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    set pins [lmap {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $output] {set pin}]
+    if {![llength $pins] || $attempt == 5} {
+      error $message
+    }
+    drop_pin_wires $pins
+  }
   set violations 0
   if {[file exists $drc_report]} {
     set handle [open $drc_report]
