@@ -63,6 +63,16 @@ R17   e8e3ced   vrf_top    sign-off     -227.1    \-       -24.5      0        1
 R17   e8e3ced   vrf_top    detail route \-        \-       \-         0        33     \-          r17_top_padding
 R17   e8e3ced   vrf_top    sign-off     -227.3    \-       -24.7      0        33     2,368.0     r17_top_padding
 R17   e8e3ced   all        flat timing  -562.8    -119,955 -21.1      \-       \-     \-          r17_top_padding
+R18   trial     vrf_top    placement    -14.4     -62.7    -35.5      \-       \-     1,845.4     r18_top_clean_route
+R18   trial     vrf_top    clock tree   -74.9     -521.7   +4.0       \-       \-     \-          r18_top_clean_route
+R18   trial     vrf_top    global route -45.4     -1,257   -14.0      0        \-     \-          r18_top_clean_route
+R18   1c8c38c   vrf_top    placement    -46.8     -487.6   -35.5      \-       \-     1,845.4     r18_top_clean_route
+R18   1c8c38c   vrf_top    clock tree   -74.5     -805.0   +3.9       \-       \-     \-          r18_top_clean_route
+R18   1c8c38c   vrf_top    global route -88.5     -1,100   -3.3       0        \-     \-          r18_top_clean_route
+R18   4904772   vrf_top    detail route \-        \-       \-         0        0      \-          r18_top_clean_route
+R18   see rec.  vrf_top    sign-off     -150.0    \-       -16.7      0        0      2,389.9     r18_top_clean_route
+R18   trial     vrf_mask   clock tree   -6.5      -7.4     -1.4       \-       \-     \-          r18_top_clean_route
+R18   trial     vrf_lane   global route \-        \-       \-         149      \-     \-          r18_top_clean_route
 ===== ========= ========== ============ ========= ======== ========== ======== ====== =========== ==========
 
 Areas are placed standard-cell area without macros, taps or fill. Rows marked ``trial`` ran
@@ -72,4 +82,7 @@ detailed routing (lane after iteration 3, mask after iteration 0), and R16's top
 global route (scan feed repeaters) and one that stopped in global placement (density 0.60). R16's
 top detailed route is the count after iteration 15, with the router still running. R17's top
 trial is the padded placement pC of its record, on a copy of the power grid; its other four
-placement trials are listed there.
+placement trials are listed there. R18's top trials ran the top with the slew limit alone under
+``make`` before the run itself replaced them; its mask trial is the tree stage with the gate
+copies on a grid, and its lane trial the global route with a region adjustment at the macros'
+pin edges.

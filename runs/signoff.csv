@@ -29,16 +29,16 @@ vrf_mask,timed_endpoints,21014
 vrf_mask,wire_length_um,252108
 vrf_top,bench_cycles,1342
 vrf_top,bench_ops_per_cycle,1
-vrf_top,cell_area_um2,2368
+vrf_top,cell_area_um2,2389.91
 vrf_top,core_area_um2,70424.9
 vrf_top,die_area_um2,70627.9
 vrf_top,excepted_endpoints,572
 vrf_top,exceptions,11
-vrf_top,hold_slack_ns,-0.024703
+vrf_top,hold_slack_ns,-0.016745
 vrf_top,max_delays_ns,1.111
 vrf_top,period_ns,1.111
-vrf_top,power_mw,410.083
-vrf_top,setup_slack_ns,-0.227328
+vrf_top,power_mw,409.898
+vrf_top,setup_slack_ns,-0.149955
 vrf_top,synth_cells,8805
-vrf_top,timed_endpoints,15944
-vrf_top,wire_length_um,380999
+vrf_top,timed_endpoints,15942
+vrf_top,wire_length_um,388257

@@ -6,7 +6,7 @@ unit, in ASAP7 at 900 MHz. It holds 128 physical vector registers in four 128-bi
 cycle, delivers its three operands and byte enables four cycles later, and writes every execution
 result and load return as a merge under the byte enables of its operation.
 
-![Routed top level with its five partitions (run R17)](runs/vrf_top_route.png)
+![Routed top level with its five partitions (run R18)](runs/vrf_top_route.png)
 
 The design is **not signed off**. The RTL is **frozen** at commit `413d3a7`: any later RTL
 change needs a reason from a report, a review or a failing test, recorded in the specification's
@@ -15,35 +15,36 @@ debug access: the vector write strobes into the lanes (`94c4581`) and the mask r
 the C1 selects (`9bc1dd4`). Every level has been taken through clock tree, routing and final
 stages to a GDS, and the top's GDS holds both partitions' (runs R11 and R12). On the current
 RTL, every level has been routed to a GDS and run through `signoff run` in both modes (runs R16
-and R17): detailed routing runs in rounds, each restarting the router on the wires of the round
-before, and the top's placement pads its cells, which took its router from 2,251 violations
-after 15 iterations (R16) to 137 after its first round and 33 after its second (R17). Lane (13
-violations), mask (123) and top (33) all end OPEN (21, 20 and 21 checks passed), with no ECO repair, since none of the
-routes is clean. Flat timing across the hierarchy at SS and FF in both modes, the own checks
-and the scan shift through all 167 chains ran on those routed levels (run R17). Every open item
+to R18): detailed routing runs in rounds, each restarting the router on the wires of the round
+before. The top's detailed routing ends without a marker (run R18), after its cells were kept
+from under the M7 straps and a last round dropped the supply stacks beside the markers left;
+its sign-off passes routing and LVS. The lane (13 router violations, R16) and the mask (123,
+R17) still have markers, and no level has had an ECO repair on its routed wires, so all three
+end OPEN. Flat timing across the hierarchy at SS and FF in both modes, the own checks and the
+scan shift through all 167 chains ran on those routed levels (run R18). Every open item
 stands in `signoff/pending` with its reason and figure.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.111 ns, setup at SS with OCV | sign-off on routes with violations, no ECO: lane -106.6 ps (R16), mask -110.9 ps, top -227.3 ps on a scan feed and -74.3 ps on the worst functional path (R17) | open |
+| Core clock | 1.111 ns, setup at SS with OCV | sign-off without ECO repair: lane -106.6 ps (R16), mask -110.9 ps (R17), top -89.9 ps on its worst register path and -150.0 ps on the lanes' scan outputs in functional mode (R18) | open |
 | Throughput | one operation a cycle | `ops_per_cycle` 1.000, at D = 3, 4, 5 and 6 | R02, R03, R12 |
 | Operand latency | at the south edge by C4 | C4, checked on every bundle by the testbench | R02 |
 | Result to dependent | next cycle, merged | merge-now path, checked at every bypass distance | R02 |
-| Size | about 114,000 cells, 48 macros | routed: 4 x 25,072 lane, 24,225 mask (R15), 17,870 top (R17): 142,383 cells, 48 macros (D = 6) | R15, R17 |
+| Size | about 114,000 cells, 48 macros | routed: 4 x 25,072 lane, 24,225 mask (R15), 18,100 top (R18): 142,613 cells, 48 macros (D = 6) | R15, R18 |
 | Starting utilization | lanes 56%, mask 60% | 55.9%, 59.5% | R10, R13 |
 | Outline | 2:1, long side south | 375.84 x 187.92 um | R05 |
 | Channels | at most 10 um | 8.64 um | R10 |
-| Scan chains | at most 250 flops | lane 216 to 217, mask 181 to 182, top 181 to 217 on `clk` and 146 on `dbg_clk`; all 167 chains (34,805 flops) shift correctly on the routed netlists | R17 |
-| SLVT share | at most 28% of cells | lane 0.01%, mask 0.01% (R16), top 2.01%, die 0.26% (R17), routed | R16, R17 |
+| Scan chains | at most 250 flops | lane 216 to 217, mask 181 to 182, top 181 to 217 on `clk` and 146 on `dbg_clk`; all 167 chains (34,805 flops) shift correctly on the routed netlists | R18 |
+| SLVT share | at most 28% of cells | lane 0.01%, mask 0.01% (R16), top 1.71%, die 0.23% (R18), routed | R16, R18 |
 | Line and branch coverage | 90%, in CI | 100% and 100% at every level, run by `make ci` | R02, R12 |
 | Mutants caught | 85% and 70% (control) | top 100% and 100%, lane 93%, mask 100% and 95% | R02, R12 |
-| Hold | SS and FF, 8 ps uncertainty | sign-off, routes with violations, no ECO: lane -18.5 ps at ff (R16), mask -12.6 ps at ff, top -24.7 ps at ss and -22.2 ps at ff (R17) | open |
-| Clock-pin slew | 60 ps at typical | sign-off at tt: lane passes (R16), mask 62.1 ps on 4 pins, top 63.9 ps on 3 pins (R17) | open |
-| Static IR drop | 2% per rail (0.4% a partition, 1.6% top) | mask passes (R17), lane 0.78% on VDD and 0.60% on VSS (R16), top 3.15% on VDD and 3.17% on VSS from the bump sites (R17) | R16, R17, open |
-| Routing, DRC, LVS | clean | router violations: lane 13 (R16), mask 123, top 33 (R17); LVS shorts 3, 28 and 4; DRC in the sampled windows: mask 6 markers, top 781, all inside the lanes' register-file macro columns (R17) | R16, R17, open |
-| Flat timing | SS and FF, every mode | func setup -562.8 ps at ss on a scan feed into lane 0, -176.8 ps on the worst functional path; hold -18.0 ps at ss, -21.1 ps at ff; shift: setup met, hold as func; six SPEF files read, one load-less clock repeater left unannotated | R17, open |
+| Hold | SS and FF, 8 ps uncertainty | sign-off without ECO repair: lane -18.5 ps at ff (R16), mask -12.6 ps at ff (R17), top -16.7 ps at ff and -11.6 ps at ss (R18) | open |
+| Clock-pin slew | 60 ps at typical | sign-off at tt: lane passes (R16), mask 62.1 ps on 4 pins (R17), top 82.5 ps on 7 pins of the debug clock (R18) | open |
+| Static IR drop | 2% per rail (0.4% a partition, 1.6% top) | mask passes (R17), lane 0.78% on VDD and 0.60% on VSS (R16), top 3.15% on VDD and 3.17% on VSS from the bump sites (R18) | R16, R17, R18, open |
+| Routing, DRC, LVS | clean | top: no router violation, LVS passes (R18); lane 13 router violations and 3 LVS shorts (R16), mask 123 and 28 (R17); DRC in the sampled windows: mask 6 markers (R17), top 800, all inside the lanes' register-file macro columns (R18) | R16, R17, R18, open |
+| Flat timing | SS and FF, every mode | func setup -193.1 ps at ss, from `ld_slot_q[1]` into lane 3's macro read address; hold -11.6 ps at ss, -18.0 ps at ff; shift: setup met, hold as func; six SPEF files read, every driver annotated | R18, open |
 
 The run records are in `runs/`, and the table of runs in `runs/index.rst`. Figures that rest on
 the register-file macros' typical-only timing view are estimates.
