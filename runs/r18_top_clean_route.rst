@@ -306,3 +306,8 @@ All from ``/work/main``, with ``build`` a link to ``/var/cache/farandole/build``
 ``DIR/vrf_top.toml`` is ``signoff/vrf_top.toml`` with a name and the final database and GDS of
 ``DIR``. The final files and the sign-off outputs were then copied into ``build/vrf_top`` and
 ``build/signoff/vrf_top`` without stamps for the own checks.
+
+``make views`` was not run for R18. Started with ``-o`` on the final files, it began to rebuild
+the lane from its floorplan, because the partitions' stamps predate the platform script's
+changes of R17, and it was stopped in the lane's tree stage. ``build/views`` still holds R17's
+hand-off views.
