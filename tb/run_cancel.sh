@@ -21,7 +21,7 @@ done
 files+=(tb/models/fakeregfile_64x64.sv tb/vrf_cancel_tb.sv)
 
 echo "compiling ${#files[@]} files with $(iverilog -V 2>&1 | head -n 1)"
-iverilog -g2012 -o "$work/cancel.vvp" -s vrf_cancel_tb "${files[@]}"
+iverilog -g2012 -I tb -o "$work/cancel.vvp" -s vrf_cancel_tb "${files[@]}"
 
 echo "simulating +test=$test"
 vvp -n "$work/cancel.vvp" "+test=$test" 2>&1 | tee "$work/cancel.log"

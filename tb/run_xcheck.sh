@@ -15,7 +15,7 @@ done
 files+=(tb/models/fakeregfile_64x64.sv tb/vrf_xcheck_tb.sv)
 
 echo "compiling ${#files[@]} files with $(iverilog -V 2>&1 | head -n 1)"
-iverilog -g2012 -o "$work/xcheck.vvp" -s vrf_xcheck_tb "${files[@]}"
+iverilog -g2012 -I tb -o "$work/xcheck.vvp" -s vrf_xcheck_tb "${files[@]}"
 
 # print the run and return its verdict line
 simulate() {

@@ -11,97 +11,8 @@ module vrf_xcheck_tb;
   localparam int DEBUG_RESET = 2;
   localparam int TRAFFIC_CYCLES = 40;
 
-  logic clk = 1'b0;
-  logic dbg_clk = 1'b0;
-  logic rst_n = 1'b0;
-  logic dbg_rst_n = 1'b0;
-  logic iss_valid;
-  logic [1:0] iss_kind;
-  logic [6:0] iss_src_a;
-  logic [6:0] iss_src_b;
-  logic [6:0] iss_src_c;
-  logic [6:0] iss_dst;
-  logic [3:0] iss_slot;
-  logic [5:0] iss_pg;
-  logic [1:0] iss_esize;
-  logic iss_zeroing;
-  logic [5:0] iss_pn;
-  logic [5:0] iss_pm;
-  logic [5:0] iss_pd;
-  logic [3:0] iss_mask_op;
-  logic iss_hold;
-  logic load_valid;
-  logic [3:0] load_slot;
-  logic [511:0] load_data;
-  logic mask_test_valid;
-  logic [2:0] mask_test_flags;
-  logic operand_valid;
-  logic [511:0] operand_a;
-  logic [511:0] operand_b;
-  logic [511:0] operand_c;
-  logic [63:0] operand_pred;
-  logic [511:0] result0_data;
-  logic [3:0] result0_slot;
-  logic [511:0] result1_data;
-  logic [3:0] result1_slot;
-  logic [1:0] result_grant;
-  logic dbg_req;
-  logic dbg_write;
-  logic [10:0] dbg_addr;
-  logic [63:0] dbg_wdata;
-  logic dbg_ack;
-  logic [63:0] dbg_rdata;
-  logic scan_en = 1'b0;
-  logic test_mode = 1'b0;
-  logic [166:0] scan_in = '0;
-  logic [166:0] scan_out;
-
-  vrf_top dut (
-    .clk(clk),
-    .rst_n(rst_n),
-    .dbg_clk(dbg_clk),
-    .dbg_rst_n(dbg_rst_n),
-    .iss_valid(iss_valid),
-    .iss_kind(iss_kind),
-    .iss_src_a(iss_src_a),
-    .iss_src_b(iss_src_b),
-    .iss_src_c(iss_src_c),
-    .iss_dst(iss_dst),
-    .iss_slot(iss_slot),
-    .iss_pg(iss_pg),
-    .iss_esize(iss_esize),
-    .iss_zeroing(iss_zeroing),
-    .iss_pn(iss_pn),
-    .iss_pm(iss_pm),
-    .iss_pd(iss_pd),
-    .iss_mask_op(iss_mask_op),
-    .iss_hold(iss_hold),
-    .load_valid(load_valid),
-    .load_slot(load_slot),
-    .load_data(load_data),
-    .mask_test_valid(mask_test_valid),
-    .mask_test_flags(mask_test_flags),
-    .operand_valid(operand_valid),
-    .operand_a(operand_a),
-    .operand_b(operand_b),
-    .operand_c(operand_c),
-    .operand_pred(operand_pred),
-    .result0_data(result0_data),
-    .result0_slot(result0_slot),
-    .result1_data(result1_data),
-    .result1_slot(result1_slot),
-    .result_grant(result_grant),
-    .dbg_req(dbg_req),
-    .dbg_write(dbg_write),
-    .dbg_addr(dbg_addr),
-    .dbg_wdata(dbg_wdata),
-    .dbg_ack(dbg_ack),
-    .dbg_rdata(dbg_rdata),
-    .scan_en(scan_en),
-    .test_mode(test_mode),
-    .scan_in(scan_in),
-    .scan_out(scan_out)
-  );
+  // Ports and the design
+  `include "vrf_top_ports.svh"
 
   always #(CLK_HALF) clk = ~clk;
 
@@ -305,6 +216,7 @@ module vrf_xcheck_tb;
     $display("four-state reset check, fault %s", fault);
 
     // power-up: both resets at their minimum lengths, every other input unknown
+    core_unknown();
     debug_unknown();
     if (fault == "no_core_reset") begin
       rst_n = 1'b1;
