@@ -63,7 +63,7 @@
       "+test=errors",
       "+test=latency",
       "+test=r0_c2",
-      "+test=resets",
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+7",
       "+test=reset_cross +verilator+rand+reset+2 +verilator+seed+5",
       "+test=reset_cross +verilator+rand+reset+1"
     ]

@@ -1530,8 +1530,138 @@ def build_resets(seed):
             p.step_at(cycle)[1].core_reset = 12
     for _ in range(80):
         p.fill(p.now, traffic)
+    p.drain()
+    p.barrier(wait_done=len(p.case.commands) - 1)
+
+    first_cycle_of_reset(p, traffic, vector_targets, mask_targets)
+
+    # rst_n alone in traffic, with a debug request raised in each cycle from the reset's first cycle
+    # to two cycles after its end, and an issue in the first cycle after the reset
+    for offset in range(-12, 3):
+        for _ in range(10):
+            p.fill(p.now, traffic)
+        reset_at = p.now + 10
+        trigger = reset_at + 12 + offset
+        command = -1
+        while p.now < reset_at + 16:
+            cycle = p.now
+            if cycle == trigger:
+                index, _ = p.step_at(cycle)
+                command = p.command(offset % 2, address_of(number), rng.getrandbits(64), step=index, hold_extra=3,
+                                    in_traffic=True)
+                number += 1
+            p.fill(cycle, traffic)
+            if cycle == reset_at:
+                p.step_at(cycle)[1].core_reset = 12
+        p.drain()
+        p.barrier(wait_done=command)
+
+    # dbg_rst_n alone in each dbg_clk cycle of a transfer in traffic, with the next request raised in the
+    # first dbg_clk cycle after it. Dense traffic issues in every clk cycle, so that the access waits and
+    # the issue stream runs through the reset; sparse traffic leaves the access free cycles.
+    for offset in range(11):
+        for dense in (True, False):
+            for _ in range(10):
+                p.fill(p.now, traffic)
+            index, _ = p.step_at(p.now)
+            address = address_of(number)
+            number += 1
+            write = offset % 2
+            p.command(write, address, rng.getrandbits(64), step=index, hold_extra=3, in_traffic=True,
+                      reset_domain=RESET_DEBUG, reset_offset=offset, reset_length=2)
+            if write:
+                p.command(0, address, hold_extra=3, in_traffic=True)
+                last = p.command(1, address, rng.getrandbits(64), hold_extra=3, in_traffic=True)
+            else:
+                last = p.command(0, address_of(number), hold_extra=3, in_traffic=True)
+            for _ in range(30 if dense else 15):
+                p.fill(p.now, traffic)
+                if not dense:
+                    p.idle(1)
+            p.drain()
+            p.barrier(wait_done=last)
     p.readback()
     return p.case
+
+
+def first_cycle_of_reset(p, traffic, vector_targets, mask_targets):
+    """A result, a load and an issue in the first cycle of rst_n, all of which the block must ignore."""
+    rng = p.rng
+    evens = [r for r in vector_targets if r % 2 == 0]
+    odds = [r for r in vector_targets if r % 2 == 1]
+    kinds = [KIND_MASK, KIND_VEC, KIND_LOAD, KIND_VCMP]
+    for round_number in range(4):
+        p.drain()
+        even = evens[round_number % len(evens)]
+        odd = odds[round_number % len(odds)]
+        mask = mask_targets[round_number % len(mask_targets)]
+        start = p.now
+        reset_at = start + 40
+
+        # keep the reset's first cycle free for the returns placed below
+        p.result_busy.add(reset_at)
+        p.load_busy.add(reset_at)
+
+        # write known values
+        sources = [p.pick_vector(start, traffic.reads) for _ in range(3)]
+        p.exec_op(start, Op(KIND_VEC, src_a=sources[0], src_b=sources[1], src_c=sources[2], dst=even,
+                            pg=ALL_ONES_MASK, esize=0), start + 5)
+        p.load_op(start + 1, Op(KIND_LOAD, src_c=p.pick_vector(start + 1, traffic.reads), dst=odd,
+                                pg=ALL_ONES_MASK, esize=0), start + 6)
+        sources = [p.pick_vector(start + 2, traffic.reads) for _ in range(3)]
+        p.exec_op(start + 2, Op(KIND_VCMP, src_a=sources[0], src_b=sources[1], src_c=sources[2], pd=mask,
+                                pg=ALL_ONES_MASK, esize=0, zeroing=1), start + 7)
+
+        # place traffic, the returns that rst_n must drop, and the reset
+        while p.now < reset_at + 12:
+            cycle = p.now
+            if cycle == reset_at - 7:
+                p.load_busy.discard(reset_at)
+                op = Op(KIND_LOAD, src_c=p.pick_vector(cycle, traffic.reads), dst=odd, pg=ALL_ONES_MASK,
+                        esize=rng.randrange(4))
+                p.load_op(cycle, op, reset_at)
+            elif cycle == reset_at - 6:
+                p.result_busy.discard(reset_at)
+                sources = [p.pick_vector(cycle, traffic.reads) for _ in range(3)]
+                op = Op(KIND_VEC, src_a=sources[0], src_b=sources[1], src_c=sources[2], dst=even,
+                        pg=ALL_ONES_MASK, esize=rng.randrange(4))
+                p.exec_op(cycle, op, reset_at)
+            elif cycle == reset_at:
+                ignored_issue(p, traffic, cycle, kinds[round_number % 4], even, odd, mask)
+                p.step_at(cycle)[1].core_reset = 12
+            else:
+                p.fill(cycle, traffic)
+
+        # read the three registers in the first issue after the reset
+        cycle = p.now
+        ret = free_after(p.result_busy, cycle + 5)
+        reader = Op(KIND_VCMP, src_a=even, src_b=odd, src_c=p.pick_vector(cycle, traffic.reads), pg=mask, esize=0,
+                    pd=63)
+        p.exec_op(cycle, reader, ret)
+        for _ in range(20):
+            p.fill(p.now, traffic)
+
+
+def ignored_issue(p, traffic, cycle, kind, even, odd, mask):
+    """An issue in the first cycle of rst_n that would change one of the registers if it were taken."""
+    rng = p.rng
+    sources = [p.pick_vector(cycle, traffic.reads) for _ in range(3)]
+    if kind == KIND_MASK:
+        op = Op(KIND_MASK, pn=p.pick_mask(cycle, traffic.masks), pm=p.pick_mask(cycle, traffic.masks),
+                pg=ALL_ONES_MASK, pd=mask, mask_op=rng.randrange(8))
+        p.mask_op(cycle, op)
+        return
+    op = Op(kind, src_a=sources[0], src_b=sources[1], src_c=sources[2], pg=ALL_ONES_MASK, esize=0, zeroing=1)
+    ret = free_after(p.result_busy if kind != KIND_LOAD else p.load_busy, cycle + 6)
+    if kind == KIND_LOAD:
+        op.dst = odd
+        p.load_op(cycle, op, ret)
+    elif kind == KIND_VEC:
+        op.dst = even
+        p.exec_op(cycle, op, ret)
+    else:
+        op.pd = mask
+        p.exec_op(cycle, op, ret)
 
 
 def build_reset_cross(seed):
