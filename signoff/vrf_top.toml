@@ -6,6 +6,13 @@ synth = "build/vrf_top/synth.v"
 odb = "build/vrf_top/6_final.odb"
 gds = "build/vrf_top/6_final.gds"
 
+# Power is taken over the workload run's window of sustained issue, the window that
+# ops_per_cycle counts, so that register set-up and the final drain are left out.
+[power]
+workload = "test=workload"
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
+
 [[mode]]
 name = "func"
 sdc = ["flow/sdc/vrf_top.func.sdc"]

@@ -282,6 +282,8 @@ module vrf_tb;
   int completions = 0;
   int first_completion = -1;
   int last_completion = -1;
+  real first_completion_ns = 0.0;
+  real last_completion_ns = 0.0;
   int finish_count = 0;
   int issues_under_hold = 0;
   int paused_cycles = 0;
@@ -384,8 +386,12 @@ module vrf_tb;
 
   task automatic count_completion(input int judged);
     completions++;
-    if (first_completion < 0) first_completion = judged;
+    if (first_completion < 0) begin
+      first_completion = judged;
+      first_completion_ns = $realtime;
+    end
     last_completion = judged;
+    last_completion_ns = $realtime;
   endtask
 
   task automatic judge_core(input int judged);
@@ -597,6 +603,8 @@ module vrf_tb;
         fail($sformatf("%0d completions in the window, %0d expected", completions, header.completions));
       figure = real'(completions) / real'(last_completion - first_completion + 1);
       $display("window: %0d completions from cycle %0d to %0d", completions, first_completion, last_completion);
+      $display("FIGURE window_start_ns %.3f", first_completion_ns);
+      $display("FIGURE window_end_ns %.3f", last_completion_ns);
       $display("FIGURE ops_per_cycle %.6f", figure);
     end
     $display("debug port: %0d commands, %0d abandoned by dbg_rst_n, %0d timed, %0d cycles of iss_hold, %0d issues accepted under iss_hold, %0d cycles paused",
