@@ -159,11 +159,14 @@ Shared port list
 ----------------
 
 The main, cancel and four-state benches now include one port list and ``dut`` instance
-(``tb/vrf_top_ports.svh``). The four-state bench sets its inputs unknown at time 0, as its
-undeclared values were before. ``duplicates --repo tb`` lists 11 pairs before and after, and none
-of them is a port list now. The clock generators of the cancel and four-state benches and the RTL
-file list of their two scripts still pair. ``make read-cancel`` and ``make write-cancel`` print
-the same cancels and data as before.
+(``tb/vrf_top_ports.svh``), and their two Icarus scripts build through one function
+(``tb/icarus.sh``). The four-state bench sets its inputs unknown at time 0, as its undeclared
+values were before. ``duplicates --repo tb`` listed 11 pairs before, three of them the port list
+(``vrf_cancel_tb.sv:46-112 ~ vrf_tb.sv:152-218`` first) and one the scripts' file list. It lists
+10 after, none of them either. The clock generators of the cancel and four-state benches still
+pair (``vrf_cancel_tb.sv:18-35 ~ vrf_xcheck_tb.sv:9-26``). ``make read-cancel`` and
+``make write-cancel`` print the same cancels and data as before, and a missing bench file stops
+the build.
 
 Results
 -------

@@ -13,15 +13,8 @@ cd "$(dirname "$0")/.."
 work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
 
-# compile the package first, then every other RTL file
-files=(rtl/vrf_pkg.sv)
-for file in rtl/*.sv; do
-  [ "$file" = rtl/vrf_pkg.sv ] || files+=("$file")
-done
-files+=(tb/models/fakeregfile_64x64.sv tb/vrf_cancel_tb.sv)
-
-echo "compiling ${#files[@]} files with $(iverilog -V 2>&1 | head -n 1)"
-iverilog -g2012 -I tb -o "$work/cancel.vvp" -s vrf_cancel_tb "${files[@]}"
+source tb/icarus.sh
+icarus_build vrf_cancel_tb tb/vrf_cancel_tb.sv "$work/cancel.vvp"
 
 echo "simulating +test=$test"
 vvp -n "$work/cancel.vvp" "+test=$test" 2>&1 | tee "$work/cancel.log"

@@ -7,15 +7,8 @@ cd "$(dirname "$0")/.."
 work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
 
-# compile the package first, then every other RTL file
-files=(rtl/vrf_pkg.sv)
-for file in rtl/*.sv; do
-  [ "$file" = rtl/vrf_pkg.sv ] || files+=("$file")
-done
-files+=(tb/models/fakeregfile_64x64.sv tb/vrf_xcheck_tb.sv)
-
-echo "compiling ${#files[@]} files with $(iverilog -V 2>&1 | head -n 1)"
-iverilog -g2012 -I tb -o "$work/xcheck.vvp" -s vrf_xcheck_tb "${files[@]}"
+source tb/icarus.sh
+icarus_build vrf_xcheck_tb tb/vrf_xcheck_tb.sv "$work/xcheck.vvp"
 
 # print the run and return its verdict line
 simulate() {
