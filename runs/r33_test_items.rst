@@ -44,10 +44,11 @@ The case ``resets`` now ends with three segments before its read-back:
   first cycle of ``rst_n``, and issue a mask operation, vector operation, load or compare there
   that would write one of them. The first issue after the reset is a compare that reads all three
   (operands a and b and the byte enables), which must show the known values.
-* ``rst_n`` alone in traffic 15 times, with a debug read or write raised in each ``clk`` cycle
-  from the reset's first cycle to two cycles after its end, and an issue in the first cycle after
-  it. A request raised during ``rst_n`` is taken by the debug side and served once the core side
-  leaves reset.
+* ``rst_n`` alone in traffic 15 times, with a debug read or write triggered in each ``clk``
+  cycle from the reset's first cycle to two cycles after its end, and an issue in the first cycle
+  after it. The request rises at the next ``dbg_clk`` edge, which put the 15 requests from 1.5 ns
+  after ``rst_n`` fell to 3.3 ns after it ended. A request raised during ``rst_n`` is taken by the
+  debug side and served once the core side leaves reset.
 * ``dbg_rst_n`` alone in traffic in each ``dbg_clk`` cycle 0 to 10 of a transfer, with the next
   request raised in the first ``dbg_clk`` cycle after it. Dense traffic issues in every ``clk``
   cycle, so the access waits through the reset and the issue stream runs through it. Sparse
@@ -88,9 +89,11 @@ Debug side captures while ``ack_seen`` is 1   passes
 
 The second and third are not visible at the ports. A load or an issue taken in the first cycle of
 the reset reaches L1 or C1 in the second, where ``rst_q`` is already low, and the tag pipeline's
-and the C2 stage's valid bits drop it at the next edge. The fourth needs a core acknowledge that
-outlasts ``dbg_rst_n``, which the 2-cycle minimum excludes. None of them is an error against the
-specification, so no test can catch them.
+and the C2 stage's valid bits drop it at the next edge. The fourth would need a core acknowledge
+that outlasts ``dbg_rst_n``, which the 2-cycle minimum excludes. None of the three changes what
+the ports show under legal stimulus, so no bench run can catch them. The direct ``rst_n`` terms
+of the issue and load valid bits are therefore redundant at the ports, while the result valid's
+is not.
 
 Four-state check
 ----------------
@@ -116,8 +119,8 @@ bits left out of ``rst_q`` the clean run fails:
 The other nine pass: the direct ``rst_n`` terms of the issue, result and load valid bits, the
 resets of ``c2_valid``, ``c3_bundle`` and ``operand_valid``, and of the mask partition's
 ``c2_valid``, ``c3_mask_valid`` and ``mask_test_valid``. In each, the next stage's reset or the
-gated input makes the output known by the third edge, which is what the interface asks. The check
-can't tell these apart, and the bench's random starts and sign-off's mutants cover them instead.
+gated input makes the output known by the third edge, which is what the interface asks, so none
+of the nine is an error that a four-state check could show.
 
 Scan shift
 ----------
