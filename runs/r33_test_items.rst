@@ -4,7 +4,8 @@ R33 Test items of the verification and reset requirements
 This run holds each test item of the requirements' verification and reset paragraphs against the
 bench, and adds tests where an item was covered only in part. The RTL is unchanged and no layout
 was built. ``signoff run signoff/vrf_top.toml --only design,bench`` ran on commit ``24cb4a5``
-before, and ``--only design,bench,coverage,mutants -j 3`` on ``d7cd927`` after.
+before, and ``--only design,bench,coverage,mutants -j 3`` on ``d7cd927`` and ``81449b5`` after
+(the same bench and cases, with the Icarus scripts and documents changed in between).
 
 Items
 -----
@@ -175,12 +176,12 @@ Results
 -------
 
 =============================== ====================== ======================
-Item                            Before (``24cb4a5``)   After (``d7cd927``)
+Item                            Before (``24cb4a5``)   After (``81449b5``)
 =============================== ====================== ======================
 Bench runs                      11 of 11 pass          11 of 11 pass
 Runs from a random start        1                      2
 All runs (cycles)               116,287                120,049
-Simulation of all runs (s)      1.207                  1.185
+Simulation of all runs (s)      1.207                  1.185 and 1.529
 Lines                           367 of 367             367 of 367
 Branches                        179 of 179             179 of 179
 Mutants, all                    30 of 30               30 of 30
@@ -189,6 +190,8 @@ Mutants, control                20 of 20               20 of 20
 =============================== ====================== ======================
 
 The before column's coverage and mutants are those of run R30 on the same RTL and an older bench.
+The simulation time moves with the machine's load. The two runs after took 1.185 and 1.529 s of
+processor time against the bench's 2 s.
 
 Not checked
 -----------
@@ -204,7 +207,7 @@ Commands
 
    signoff run signoff/vrf_top.toml --only design,bench -j 2 --out build/signoff/bench_before   # on 24cb4a5
    signoff run signoff/vrf_top.toml --only design,bench,coverage,mutants -j 3 \
-     --out /var/cache/farandole/s10/sig_tests                                                 # on d7cd927
+     --out /var/cache/farandole/s10/sig_tests                                                 # on d7cd927, 81449b5
    signoff run signoff/vrf_lane.toml --only design,bench -j 1        # likewise vrf_mask
    make model-test vectors-check xcheck read-cancel write-cancel checks-test scan-shift
    duplicates --repo tb --most 40
