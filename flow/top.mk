@@ -24,14 +24,16 @@ build/vrf_top/5_1_global.odb: build/vrf_top/4_cts.odb flow/scripts/top_route.tcl
 	  env LEVEL=vrf_top ROUTE_STEP=global $(OPENROAD) flow/scripts/top_route.tcl
 
 # Detailed routing on M2 to M7, in the rounds of the top's settings (route_rounds.sh), with
-# ROUTE_ITERATIONS as in flow/route.mk. Its thread count is fixed, as the mask's is, so that a
+# ROUTE_ITERATIONS as in flow/route.mk. A route whose rounds end on 20 markers or fewer leaves
+# them to the ECO, which routes their nets again, as the partitions' routes do. Its thread count is fixed, as the mask's is, so that a
 # run repeats: the later iterations of run R15 kept one or two of four threads busy, and eight
 # shorten the early ones.
 ROUTE_THREADS_vrf_top = 8
 build/vrf_top/5_route.odb: build/vrf_top/5_1_global.odb flow/scripts/top_route.tcl flow/scripts/stacks.tcl flow/scripts/route_rounds.sh $(TOP_FLOW)
 	$(STAGE) --name vrf_top-detail_route --inputs $^ --outputs $@ --log build/vrf_top/logs/5_route.log -- \
 	  env LEVEL=vrf_top ROUTE_SCRIPT=flow/scripts/top_route.tcl ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) \
-	  THREADS=$(ROUTE_THREADS_vrf_top) bash flow/scripts/route_rounds.sh $(if $(ROUTE_ITERATIONS),|| test -f $@)
+	  THREADS=$(ROUTE_THREADS_vrf_top) bash flow/scripts/route_rounds.sh \
+	  $(if $(ROUTE_ITERATIONS),|| test -f $@,|| test "$$(grep -c '^violation type' build/vrf_top/reports/route_drc.rpt)" -le 20)
 
 # timing repair on the routed wires
 build/vrf_top/6_1_eco.odb: build/vrf_top/5_route.odb flow/scripts/eco.sh flow/scripts/top_eco.tcl flow/scripts/top_route.tcl flow/scripts/stacks.tcl flow/scripts/route_rounds.sh $(TOP_FINAL_FLOW)

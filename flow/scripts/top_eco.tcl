@@ -100,10 +100,41 @@ report_checks -path_delay max -scenes ss -group_path_count 5 -format full_clock_
 
 # A database that detailed routing left with violations, as an iteration cap does, still has
 # open nets, which the incremental global router can't rebuild (RSZ-0074 in the mask), so it
-# is kept as it is, without repair.
-set capped [router_markers $report_dir/route_drc.rpt]
+# is kept as it is, without repair. A route that its rounds left with a few markers gets the
+# wires of the marked nets dropped with those of the repair, and the ECO's rounds route them
+# again: run R34's top ended its four rounds on one M2 spacing marker between a wire and the
+# mask partition's obstruction.
+set drc_report ""
+foreach report [glob -nocomplain $report_dir/route_drc.rpt $report_dir/route_drc_round*.rpt] {
+  if {$drc_report eq "" || [file mtime $report] > [file mtime $drc_report]} {
+    set drc_report $report
+  }
+}
+if {$drc_report eq "" || [file mtime $drc_report] < [file mtime $build_dir/5_route.odb]} {
+  error "no report of the routing rounds that wrote $build_dir/5_route.odb"
+}
+puts "routing markers from $drc_report"
+set markers [router_markers $drc_report]
+set capped [expr {$markers > 20}]
 if {$capped} {
-  puts "detailed routing left $capped violations: no repair"
+  puts "detailed routing left $markers violations: no repair"
+}
+set marked_nets {}
+if {$markers && !$capped} {
+  set handle [open $drc_report]
+  foreach line [split [read $handle] "\n"] {
+    if {![regexp {^\s*srcs:} $line]} {
+      continue
+    }
+    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set marked_nets [$net getName] $net
+      }
+    }
+  }
+  close $handle
+  puts "detailed routing left $markers violations on [dict size $marked_nets] nets, which are routed again"
 }
 unset_case_analysis $constant_ports
 set slew_before [sta::max_slew_violation_count]
@@ -111,7 +142,8 @@ set_case_analysis 0 $constant_ports
 puts "routed: $slew_before pins over their slew limit"
 set repaired 0
 set swapped 0
-if {!$capped && ($setup_before < 0 || $hold_before < $eco_hold_margin || $slew_before)} {
+if {!$capped && ($setup_before < 0 || $hold_before < $eco_hold_margin || $slew_before
+    || [dict size $marked_nets])} {
   # Keep every cell where it is. A cell and its SLVT twin share their layout, so a change
   # of threshold alone keeps the cell's wires.
   proc cell_place {inst} {
@@ -190,6 +222,7 @@ if {!$capped && ($setup_before < 0 || $hold_before < $eco_hold_margin || $slew_b
   # and scan-enable nets: 4,190 nets for 113 changed cells, and the router still stood at 821
   # markers after 9 iterations (run R18). Pins without an access point now lose their nets'
   # wires when the router names them, as in the routing rounds.
+  set touched [dict merge $touched $marked_nets]
   dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -207,7 +240,7 @@ if {!$capped && ($setup_before < 0 || $hold_before < $eco_hold_margin || $slew_b
 
 # write the outcome and the routed figures for the report step
 set handle [open $report_dir/eco_repair.txt w]
-puts $handle [expr {$repaired || $swapped ? "changed [expr {$repaired + $swapped}]" : "none"}]
+puts $handle [expr {$repaired || $swapped || [dict size $marked_nets] ? "changed [expr {$repaired + $swapped}]" : "none"}]
 close $handle
 set handle [open $report_dir/eco_before.txt w]
 puts $handle [list [format %.1f $setup_before] [format %.1f $hold_before] $slew_before $repaired $swapped]
