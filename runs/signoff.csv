@@ -15,6 +15,8 @@ vrf_lane,timed_endpoints,30496
 vrf_lane,wire_length_um,300948
 vrf_mask,bench_cycles,1342
 vrf_mask,bench_ops_per_cycle,1
+vrf_mask,bench_window_end_ns,1409.3
+vrf_mask,bench_window_start_ns,272.75
 vrf_mask,cell_area_um2,4002.31
 vrf_mask,core_area_um2,6018.62
 vrf_mask,die_area_um2,6038.69
@@ -22,7 +24,7 @@ vrf_mask,excepted_endpoints,0
 vrf_mask,exceptions,2
 vrf_mask,hold_slack_ns,0.005053
 vrf_mask,period_ns,1.111
-vrf_mask,power_mw,6.45912
+vrf_mask,power_mw,7.09707
 vrf_mask,setup_slack_ns,0.024947
 vrf_mask,synth_cells,22396
 vrf_mask,timed_endpoints,21646
