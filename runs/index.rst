@@ -121,6 +121,17 @@ R31   trial     vrf_lane   global route +0.2      \-       -15.1      0        \
 R32   34a6630   vrf_top    global route -51.6     -740.1   -35.0      0        \-     \-          r32_top_global
 R32   trial     vrf_top    clock tree   -19.2     -317.7   +0.7       \-       \-     \-          r32_top_global
 R32   trial     vrf_top    global route +0.9      0        +0.6       0        \-     \-          r32_top_global
+R33   81449b5   vrf_top    bench        \-        \-       \-         \-       \-     \-          r33_test_items
+R34   24cb4a5   vrf_mask   clock tree   +63.3     0.0      -1.6       \-       \-     \-          r34_routes_under_make
+R34   24cb4a5   vrf_mask   global route +60.2     \-       +8.0       0        \-     \-          r34_routes_under_make
+R34   24cb4a5   vrf_mask   detail route \-        \-       \-         0        1      \-          r34_routes_under_make
+R34   24cb4a5   vrf_mask   ECO          +25.1     0.0      +5.1       0        0      \-          r34_routes_under_make
+R34   323f1ec   vrf_mask   sign-off     +24.9     \-       +5.1       0        0      4,002.3     r34_routes_under_make
+R34   24cb4a5   vrf_lane   global route +0.2      \-       -15.1      0        \-     \-          r34_routes_under_make
+R34   24cb4a5   vrf_lane   detail route \-        \-       \-         0        212    \-          r34_routes_under_make
+R34   trial     vrf_lane   global route \-        \-       \-         45       \-     \-          r34_routes_under_make
+R34   24cb4a5   vrf_top    detail route -79.9     \-       -13.7      0        1      \-          r34_routes_under_make
+R34   trial     vrf_top    ECO          \-        \-       \-         0        15     \-          r34_routes_under_make
 ===== ========= ========== ============ ========= ======== ========== ======== ====== =========== ==========
 
 Areas are placed standard-cell area without macros, taps or fill. Rows marked ``trial`` ran
@@ -147,4 +158,4 @@ on R28's placement with the same views; R28's placement trial fenced the write s
 lanes' pins. R29 the top's tree and global route on R27's placement with the same views. R27's partition sign-off rows ran on copies outside ``make``: the
 mask's clean route and the lane's route after its fourth round, each through the final stage
 without ECO repair; the partitions' rounds 2 on ran with the stack dropping as it was committed
-during the run (see the record). R31's mask ECO and sign-off ran outside ``make`` after its routing stage failed on one marker (see the record), and the lane's global route is that of its first route, which was stopped in its second round of detailed routing. R32 the top's tree and global route on the placement of commit 34a6630 with R27's views; its first row is that commit's own global route.
+during the run (see the record). R31's mask ECO and sign-off ran outside ``make`` after its routing stage failed on one marker (see the record), and the lane's global route is that of its first route, which was stopped in its second round of detailed routing. R32 the top's tree and global route on the placement of commit 34a6630 with R27's views; its first row is that commit's own global route. R33's bench row is the sign-off bench of its record. R34's top detailed route is that of the top's stages of R32 on R27's partition views (``VIEW_DIR``), with setup and hold read by its ECO on the routed wires before repair; the ECO trial ran outside ``make`` on R27's lane views and this run's mask views and stood at 15 markers in its second round of routing when the session ended. R34's lane detailed route is the count after its second round; its third stood at 183 when it was stopped. The lane's global-route trial derated M3 by 0.20 and overflowed.

@@ -18,7 +18,9 @@ timing; and each lane's debug write strobes registered with their own cancel (`8
 run R27's placement. The partitions' RTL is unchanged since the freeze.
 
 The mask partition **signs off**: `signoff run signoff/vrf_mask.toml` ends `SIGNOFF PASS` on
-its route and ECO of run R31 (commit `61b7681`), with every check passing. The lane and the top
+its route and ECO of run R31 (commit `61b7681`), with every check passing, and again on run R34,
+where `make` rebuilt its tree, routes, ECO and final stages from the committed files of commit
+`24cb4a5` into the same netlist and layout (commit `323f1ec` records it). The lane and the top
 do not yet. The last complete pass of every level to GDS and `signoff run` is that of runs R16
 to R18, whose figures the table gives where no later run replaces them.
 
@@ -36,15 +38,18 @@ lo macro columns and kept its tree cells off the macros' sides, and let the ECO 
 last markers. Run R32 kept the top's tree and its cells' mirroring through the repair at global
 routing, which then meets setup and hold on the partitions' views of run R27. Global routing now also
 takes balance cells off the feeds of macros that its routes clock late, which leaves the lane one
-hold miss there (R31's trial). The lane's route of run R31 and the top's detailed route are not
-finished. Every open item stands in
+hold miss there (R31's trial). Run R33 checked the requirements' test items against the bench
+and added requests around each reset in traffic and transfers in the first cycle of `rst_n`, and
+takes power over the workload's window of sustained issue. Run R34 routed the lane again, whose
+detailed routing keeps its markers at the hi channel's mouth, and routed the top in detail on
+R27's partition views to one marker, which its ECO now routes again. Every open item stands in
 `signoff/pending` with its reason and best figure.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.111 ns, setup at SS with OCV | sign-off: mask +24.9 ps, met (R31); lane -25.6 ps without ECO repair (R27); top -89.9 ps on its worst register path (R18); the top at global route on R27's partition views +0.9 ps, TNS 0 (R32) | R18, R27, R31, R32, open |
+| Core clock | 1.111 ns, setup at SS with OCV | sign-off: mask +24.9 ps, met (R31); lane -25.6 ps without ECO repair (R27); top -89.9 ps on its worst register path (R18); the top at global route on R27's partition views +0.9 ps, TNS 0 (R32), routed -79.9 ps before its ECO (R34); mask again +24.9 ps under make (R34) | R18, R27, R31, R32, R34, open |
 | Throughput | one operation a cycle | `ops_per_cycle` 1.000, at D = 3, 4, 5 and 6 | R02, R03, R12 |
 | Operand latency | at the south edge by C4 | C4, checked on every bundle by the testbench | R02 |
 | Result to dependent | next cycle, merged | merge-now path, checked at every bypass distance | R02 |
@@ -54,13 +59,13 @@ finished. Every open item stands in
 | Channels | at most 10 um | 8.64 um | R10 |
 | Scan chains | at most 250 flops | lane 216 to 217, mask 181 to 182, top 181 to 217 on `clk` and 146 on `dbg_clk`; all 167 chains (34,805 flops) shift correctly on the routed netlists | R18 |
 | SLVT share | at most 28% of cells | lane 0.01%, mask 0.01% (R16), top 1.71%, die 0.23% (R18), routed | R16, R18 |
-| Line and branch coverage | 90%, in CI | 100% and 100% at every level, run by `make ci` | R02, R12, R28 |
-| Mutants caught | 85% and 70% (control) | top 100% and 100% (29 of 30 and 19 of 20 in a second draw), lane 93%, mask 100% and 95% | R12, R28, R30 |
-| Resets | each alone and both at their minimum length, in every cycle of a transfer between the clocks | `reset_cross` from random and all-ones starts, four-state check through each reset | R26 |
-| Hold | SS and FF, 8 ps uncertainty | sign-off: mask +5.1 ps at ff, met (R31); lane -12.5 ps at ff without ECO repair (R27), top -16.7 ps at ff and -11.6 ps at ss (R18); the top at global route +0.6 ps at ff (R32) | R18, R27, R31, R32, open |
+| Line and branch coverage | 90%, in CI | 100% and 100% at every level, run by `make ci` | R02, R12, R28, R33 |
+| Mutants caught | 85% and 70% (control) | top 100% and 100% (29 of 30 and 19 of 20 in a second draw), lane 93%, mask 100% and 95% | R12, R28, R30, R33 |
+| Resets | each alone and both at their minimum length, in every cycle of a transfer between the clocks | `reset_cross` from random and all-ones starts, `resets` from a random start with requests around each reset in traffic and transfers in the first cycle of `rst_n`, four-state check through each reset | R26, R33 |
+| Hold | SS and FF, 8 ps uncertainty | sign-off: mask +5.1 ps at ff, met (R31); lane -12.5 ps at ff without ECO repair (R27), top -16.7 ps at ff and -11.6 ps at ss (R18); the top at global route +0.6 ps at ff (R32), routed -13.7 ps before its ECO (R34) | R18, R27, R31, R32, R34, open |
 | Clock-pin slew | 60 ps at typical | sign-off at tt: mask 44.7 ps, and 51.9 ps on every tree pin in the own check, met (R31); lane passes (R16); top 82.5 ps on 7 pins of the debug clock (R18), tree slew 75.6 ps at ss on the global routes (R32) | R16, R18, R31, R32, open |
 | Static IR drop | 2% per rail (0.4% a partition, 1.6% top) | mask 0.16% on VDD and 0.19% on VSS (R31); lane 0.78% and 0.60% (R16), 0.33% and 0.32% with R31's grid and tree on R16's layout, not yet on a route of its own; top 3.15% and 3.17% from the bump sites (R18), 0.82% and 0.70% with R22's grid on R18's layout, stack 1.60% and 1.30% | R16 to R18, R22, R31, open |
-| Routing, DRC, LVS | clean | mask: no router violation, routing, LVS and DRC pass in sign-off (R31); lane 1 router violation and no short, but two supply opens from dropped stacks (R27); top: no router violation, LVS passes (R18); DRC in the sampled windows: top 800, all inside the lanes' register-file macro columns (R18), the lane grid's via pads, legal alone since R22 | R18, R22, R27, R31, open |
+| Routing, DRC, LVS | clean | mask: no router violation, routing, LVS and DRC pass in sign-off (R31, R34); lane: R34's route kept 212 markers at the hi channel's mouth after two rounds and did not converge; top on R27's partition views: 1 marker after four rounds (R34); lane 1 router violation and no short, but two supply opens from dropped stacks (R27); top: no router violation, LVS passes (R18); DRC in the sampled windows: top 800, all inside the lanes' register-file macro columns (R18), the lane grid's via pads, legal alone since R22 | R18, R22, R27, R31, R34, open |
 | Flat timing | SS and FF, every mode | func setup -193.1 ps at ss, from `ld_slot_q[1]` into lane 3's macro read address, a path that the RTL change of R23 removes; hold -11.6 ps at ss, -18.0 ps at ff; shift: setup met, hold as func; six SPEF files read, every driver annotated; the partitions' views agree with it within 3.0 ps of setup (R25) | R18, R23, R25, open |
 
 The run records are in `runs/`, and the table of runs in `runs/index.rst`. Figures that rest on
@@ -88,7 +93,7 @@ Other targets:
 |---|---|
 | `make synth` | each level's netlist, `build/<level>/synth.v` |
 | `make place` | each level through detailed placement, `build/<level>/3_place.odb` |
-| `make build/<level>/6_final.gds` | a level through clock tree, routing, ECO and fill to its GDS (the top merges the partitions' GDS); every level's detailed routing runs in the rounds of its settings (`flow/scripts/route_rounds.sh`); `ROUTE_ITERATIONS=N` caps detailed routing at one round, keeps the database with its violations for the later stages; the ECO (`flow/scripts/eco.sh`) repairs only a route without violations, and routes the changed nets in rounds as the routing stage does |
+| `make build/<level>/6_final.gds` | a level through clock tree, routing, ECO and fill to its GDS (the top merges the partitions' GDS); every level's detailed routing runs in the rounds of its settings (`flow/scripts/route_rounds.sh`); `ROUTE_ITERATIONS=N` caps detailed routing at one round, keeps the database with its violations for the later stages; a route whose rounds end on 20 markers or fewer is left to the ECO (`flow/scripts/eco.sh`), which routes the marked nets again with its repairs, in rounds as the routing stage does; a route with more is kept without repair |
 | `make signoff` | every level to GDS, `signoff run` on each, then `make checks flat-timing scan-shift`; fails where any fails |
 | `make views` | the hand-off views of every level in `build/views/<level>` from the final databases and sign-off's extraction (GDS, netlist, LEF, Liberty and SPEF per corner, SDC per mode, pin table, and the flat netlist of the top), then checks them and compares the partitions' views with flat timing |
 | `make pins`, `make pins-check` | the pin tables of every edge in `doc/pins/`, written from the final databases, and their check against them |
