@@ -115,7 +115,8 @@ The worst path runs from the debug core's ``access_register[3]`` into
 loads spread over 57 um in x, 60.4 fF, and reaches ``_10246_/A1`` with 415.7 ps of slew after
 134.6 ps of wire. Global routing had left +0.0 ps on the top, so this net's routed wire came out
 far longer than its global route. The ECO's slew repair takes it in. The ECO changed 149 cells
-and the threshold of 41, and routed 293 nets again: STATUS_TOP_ECO
+and the threshold of 41, and routed 293 nets again. Its first round of routing ended at 81
+markers, and its second stood at 11 when the session ended.
 
 The markers of the top's first round (36) and of the ECO's rounds lie in one place, the north
 strip above the mask partition (x 180 to 205 um, y 175 to 187.9 um), 13 um between the mask's
