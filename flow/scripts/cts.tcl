@@ -597,6 +597,15 @@ read_level_sdc
 set_propagated_clock [all_clocks]
 set_flow_dont_use
 estimate_parasitics -placement
+
+# Stitch the scan chains again, now that the clock arrives. They were stitched by location
+# before the tree existed, and a link between two leaves of the tree loses about 5% of each
+# register's latency below their common branch to the derates, so 3,813 of the lane's 6,918
+# links took hold buffers here in run R34. A link within one leaf had at least 14 ps of hold
+# slack at ff.
+if {[info exists scan_restitch] && $scan_restitch} {
+  source [file join [file dirname [info script]] scan_restitch.tcl]
+}
 save_stage 4_1_tree
 set setup_before [sta::worst_slack -max -scene ss]
 set hold_before [sta::worst_slack -min -scene ff]
@@ -613,10 +622,10 @@ if {[sta::worst_slack -max -scene ss] < 0} {
 
 # Repair hold at both corners. The margin covers the step from estimated to extracted
 # parasitics, and the macros' own 50 ps of hold comes from their views. A scan link
-# from QN to SI has about 2 ps of hold slack at ff before any skew, so a large share of
-# the links take a buffer, and the repair's buffer limit is raised to allow for them. The
-# platform bars the hold buffers (HB*xp67) with the other weak cells; they are freed here
-# because they give more delay in less area than a BUFx2.
+# between two leaves of the tree can lose all its hold slack at ff to the derates, so a
+# large share of the links take a buffer, and the repair's buffer limit is raised to allow
+# for them. The platform bars the hold buffers (HB*xp67) with the other weak cells. They
+# are freed here because they give more delay in less area than a BUFx2.
 set buffers_before [expr {[cell_count BUF*] + [cell_count HB*]}]
 unset_dont_use [get_lib_cells HB*$lvt_suffix]
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin \
@@ -679,6 +688,18 @@ foreach corner {ss ff} {
     macro_clock_offset_${corner}_ps [format %.1f $macro_offset]
 }
 
+# count the scan links that hold buffers drive
+set scan_link_hold_chains 0
+foreach inst [$block getInsts] {
+  set si [$inst findITerm SI]
+  if {$si eq "NULL" || [set net [$si getNet]] eq "NULL" || [set driver [$net getFirstOutput]] eq "NULL"} {
+    continue
+  }
+  if {[string match hold* [[$driver getInst] getName]]} {
+    incr scan_link_hold_chains
+  }
+}
+
 # write the figures
 set summary [open $report_dir/cts_summary.txt w]
 foreach {name value} [list \
@@ -692,6 +713,7 @@ foreach {name value} [list \
   tns_ss_ps [format %.1f [sta::total_negative_slack -max -scene ss]] \
   hold_ff_ps [format %.1f [sta::worst_slack -min -scene ff]] \
   hold_ss_ps [format %.1f [sta::worst_slack -min -scene ss]] \
+  scan_link_hold_chains $scan_link_hold_chains \
   {*}$clock_figures] {
   puts $summary "$name $value"
   puts "$name $value"
