@@ -120,6 +120,53 @@ proc restitch_order {items depth x y} {
   return [list $order $x $y]
 }
 
+# Order items by nearest neighbour from x y, where a link counts scan_restitch_slack_cost um
+# more for each ps of hold it is expected to miss at ff. Within one leaf a link had at least
+# 14 ps of hold slack. Across leaves the early launch and late capture lose 5% of each
+# register's latency below their common branch.
+proc restitch_greedy {items x y} {
+  global scan_restitch_slack_cost net_arrivals
+  set order {}
+  set last ""
+  set dbu [ord::microns_to_dbu 1.0]
+  while {[llength $items]} {
+    set best 0
+    set best_cost ""
+    set index 0
+    foreach item $items {
+      set cost [expr {double(abs([lindex $item 2] - $x) + abs([lindex $item 3] - $y)) / $dbu}]
+      if {$last ne "" && [lindex $item 6 end] ne [lindex $last 6 end]} {
+        set base 0.0
+        foreach a [lindex $item 6] b [lindex $last 6] {
+          if {$a ne $b} {
+            break
+          }
+          if {[dict exists $net_arrivals $a]} {
+            set base [dict get $net_arrivals $a]
+          }
+        }
+        set launch [lindex $last 1]
+        set capture [lindex $item 1]
+        set slack [expr {14.0 + $launch - $capture - 0.05 * ($launch + $capture - 2 * $base)}]
+        if {$slack < 0} {
+          set cost [expr {$cost - $scan_restitch_slack_cost * $slack}]
+        }
+      }
+      if {$best_cost eq "" || $cost < $best_cost} {
+        set best $index
+        set best_cost $cost
+      }
+      incr index
+    }
+    set item [lindex $items $best]
+    set items [lreplace $items $best $best]
+    lappend order $item
+    lassign [lrange $item 4 5] x y
+    set last $item
+  }
+  return [list $order $x $y]
+}
+
 sta::worst_slack -min -scene ff
 
 # clock arrival of each scan register at ff
@@ -132,6 +179,25 @@ foreach pin [all_registers -clock_pins] {
   dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] {
     if {[dict exists $corners ff]} {
       dict set scan_arrivals [[$iterm getInst] getName] [expr {1e12 * [dict get $corners ff]}]
+    }
+  }
+}
+
+# clock arrival at ff at the driver of each clock net, 0 at the port
+set net_arrivals {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    dict set net_arrivals [$net getName] 0.0
+    continue
+  }
+  set pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+  dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] {
+    if {[dict exists $corners ff]} {
+      dict set net_arrivals [$net getName] [expr {1e12 * [dict get $corners ff]}]
     }
   }
 }
@@ -201,7 +267,13 @@ foreach chain [lsort -integer [dict keys $chains]] {
   } else {
     set start [pin_center $driver]
   }
-  set order [lindex [restitch_order $items 0 {*}$start] 0]
+  # Walk the tree, or take the nearest register at a cost for the hold it is expected to miss.
+  # The walk gave the chains 3.5 times the wire, and global routing overflowed (run R35).
+  if {[info exists scan_restitch_slack_cost]} {
+    set order [lindex [restitch_greedy $items {*}$start] 0]
+  } else {
+    set order [lindex [restitch_order $items 0 {*}$start] 0]
+  }
 
   # link lengths and links within one leaf, as stitched and as re-ordered
   foreach {sequence wire shared} {items wire_before shared_before order wire_after shared_after} {
