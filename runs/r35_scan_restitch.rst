@@ -132,11 +132,12 @@ against the stitching's list, and all 32 are re-ordered. On a copy of the walk's
    FAIL vrf_lane chains traced: 31 of 32 chains end on a scan output; chain 25: net6357 reaches no scan input or output after 0 flops
    FAIL vrf_lane scan coverage: 6702 of 6918 scan flops on a chain, 0 on two; off every chain: exec_entry[104]_reg, ...
 
-The scan shift simulation (``tb/scan/scan_shift.py``, Icarus) on the walk's lane netlist and list,
-with the top and mask netlists and lists of the main build, shifts all 128 lane chains (4 lanes x
-32) and finds their order as listed. Its 10 top chains on ``clk`` fail, because the main build's
-top netlist and top list are from different runs (191 flops traced against 202 listed), which
-this trial does not touch.
+The scan shift simulation (``tb/scan/scan_shift.py``, Icarus) ran on each order's lane netlist
+and list, with the top and mask netlists and lists of the main build. With the cost-weighted
+order it ends ``SCAN SHIFT PASS``: all 167 chains shift, and the 128 lane chains (4 lanes x 32)
+are found in the listed order. With the walk all 128 lane chains passed as well, but the 10 top
+chains on ``clk`` failed, because the main build's top netlist then came from an earlier run than
+its list (191 flops traced against 202 listed). That netlist has since been written again.
 
 Worst hold into an SI pin in ``shift`` (``vrf_lane.shift.sdc``, placement parasitics, worse of ss
 and ff): R34 -1.6 ps (``exec_entry[755]`` into ``load_entry[371]``, 4 pins below 0), walk -1.4 ps
@@ -147,9 +148,7 @@ is not a concern at 10 ns.
 Not checked
 -----------
 
-Neither order was routed in detail, so the effect on the hi mouth's markers is not known, and
-the cost-weighted order was not run through the shift simulation (its netlist passes the chain
-check). The
+Neither order was routed in detail, so the effect on the hi mouth's markers is not known. The
 ss hold after repair of the cost-weighted order (-14.8 ps) was not traced to its path. The
 scan output's wire buffers stay where global placement put them, and the new last register can
 be far from them. The synchronizer rule is written but not exercised, since neither partition
