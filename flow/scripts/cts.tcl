@@ -601,8 +601,8 @@ estimate_parasitics -placement
 # Stitch the scan chains again, now that the clock arrives. They were stitched by location
 # before the tree existed, and a link between two leaves of the tree loses about 5% of each
 # register's latency below their common branch to the derates, so 3,813 of the lane's 6,918
-# links took hold buffers here in run R34. A link within one leaf had at least 14 ps of hold
-# slack at ff.
+# links took hold buffers here in run R34. A link within one leaf kept at least 14 ps of hold
+# slack at ff (run R35).
 if {[info exists scan_restitch] && $scan_restitch} {
   source [file join [file dirname [info script]] scan_restitch.tcl]
 }
