@@ -25,7 +25,7 @@ Registers on different leaves           5,717   -58.5 / -4.1 ps        3,794
 A link within one leaf never misses. Across leaves the functional SDC's derates (0.95 early,
 1.05 late) launch early and capture late on every buffer below the two registers' common
 branch, and path-based reconvergence credit covers only the common part. Below a branch 250 ps
-above the registers, that costs about 25 ps. One such link at ff:
+above the registers, that costs about 25 ps. One such link at ff, in the first version below:
 
 ::
 
