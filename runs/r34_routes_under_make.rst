@@ -72,11 +72,10 @@ Detour buffers                  118              123
 Across the lane, hold buffers went from 3,778 to 5,235, placement's repair buffers from 1,187
 to 1,796 and the tree's balance cells from 102 to 337. Of the hold buffers, 3,882 chains sit on
 scan links (register QN to the next register's SI) against 3,141 in R27, so 56% of the 6,918 links
-carry one. A link from QN to SI has about 2 ps of hold slack at ff before any skew, so any two
-neighbours of a chain on leaves more than that apart need a buffer. The chains are stitched by
-location before the tree is built. Stitching them again after the tree, leaf by leaf and from the
-later leaf to the earlier, would take most of those buffers out, and with them part of the
-mouth's load. That change was not made in this run.
+carry one. The chains are stitched by location before the tree is built, and a link between two
+leaves loses its hold slack to the derates below their common branch (run R35 measured it).
+Run R35 stitches them again after the tree, which takes about half of those buffers out of the
+mouth at global routing. It was not routed in detail in this run.
 
 Detailed routing's second round (24 iterations) ended at 212 markers (R27: 3), 167 of them in
 the same mouth (x 40 to 55 um, y 65 to 75 um), and its third round stood at 183 after 12

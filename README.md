@@ -42,7 +42,11 @@ hold miss there (R31's trial). Run R33 checked the requirements' test items agai
 and added requests around each reset in traffic and transfers in the first cycle of `rst_n`, and
 takes power over the workload's window of sustained issue. Run R34 routed the lane again, whose
 detailed routing keeps its markers at the hi channel's mouth, and routed the top in detail on
-R27's partition views to one marker, which its ECO now routes again. Every open item stands in
+R27's partition views to one marker, which its ECO now routes again. Run R35 found that the
+lane's scan links take hold buffers where their two registers sit on different clock leaves, and
+tried stitching the chains again after the tree: at a cost for each expected hold miss, global
+routing passes and the hi channel's mouth holds 90 hold buffers against 178. That setting
+(`scan_restitch`) is not yet on. Every open item stands in
 `signoff/pending` with its reason and best figure.
 
 ## Targets and results
