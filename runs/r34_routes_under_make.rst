@@ -127,6 +127,49 @@ root beside the clock pin, so they stand in this strip, and the ECO's new buffer
 path's slew joined them there. Spreading those chains along their branches, or building them
 from fewer cells of more delay, is the next change to the top's tree; it was not made in this run.
 
+Top sign-off trial
+------------------
+
+The ECO's third round of routing ended at 0 markers, and its report step read -28.6 ps of
+setup at ss (TNS -124.0 ps), -4.0 ps of hold at ff and 42 pins over their slew limit. The final
+stage (``top_final.tcl``) then ran by hand with R27's lane GDS and this run's mask GDS, and
+``signoff run`` ran on a copy of the top's configuration that names R27's lane views and GDS,
+with the layout checks only (``--only placement,macros,grid,routing,power,ir,lvs,corners,
+parasitics,slack,clocks,electrical,levels``; DRC, the bench and the logic checks were left
+out). Its lines:
+
+::
+
+   PASS  routing      6 of 6 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  grid         7 of 7 items passed
+   FAIL  ir           2 of 3 items passed
+           0.946 % (at most 1.6), 6.62 mV at clkbuf_9181_gate_port (187.758, 185.22)
+           0.62629 % (at most 1.6), 4.38 mV at clkdelay_23165_trim (323.082, 0.81)
+           fail pending/*: nothing fails under the pending row vrf_top:ir: remove the row
+   FAIL  clocks       16 of 17 items passed
+           36.275 ps (at most 60), u_issue.c2_slot[0]_reg/CLK; 0 of 2157 pins over
+           0.042646 ns (at most 0.05555), res_data_q[86]_reg/CLK at 0.5215, mean 0.5641
+           fail pending/*: nothing fails under the pending row vrf_top:clocks: remove the row
+   OPEN  slack        25 of 30 items passed
+           fail setup/func/SS: -0.030808 ns, load_slot[2] to debug_write_odd[0]_reg/D; 15 of 6343 endpoints
+           fail hold/func/FF: -0.004036 ns, u_issue.iss_src_c_q[3]_reg/QN to c2_src_c[3]_reg/D; 1 of 6035
+           fail hold/shift/FF: -0.036802 ns, scan_in[135] to u_lane3/scan_in[28]; 8 of 6202
+   OPEN  electrical   7 of 13 items passed
+           fail slew/func/SS: 42 pins over; worst output9661/A 0.3479 ns (at most 0.32)
+   FAIL  macros       10 of 11 items passed
+           fail lef/vrf_mask: 2 differences from the LEF that the layout was made with
+
+The top's grid of R22 meets the top's share of static drop on a routed top for the first time
+(0.95% on VDD and 0.63% on VSS against 1.6%; R18 3.15% and 3.17%), and its tree meets the
+clock-pin slew (36.3 ps at tt) and the port-register window (42.6 ps of 55.6 ps at ss) at every
+corner, so both pending rows were removed. The setup miss is a hold buffer of the ECO
+(``hold13636``, HB4xp67, 149.4 ps) on the path from ``load_slot[2]`` into
+``debug_write_odd[0]``, and the shift hold misses are the scan inputs that run straight into
+lane 3's scan inputs, which the top's ECO, timing the functional mode, does not see. The macros
+check compares the mask's views of this run with those of R27 that the top was placed on. These
+figures stand on R27's lane, not on a final one.
+
 Not done
 --------
 
