@@ -40,7 +40,7 @@ Global routing ended as R31's trial did: +0.2 ps of setup, -15.1 ps of hold at f
 ``ld_data[19]`` into ``load_entry[19]``, 1,114 repair cells and no overflow. Detailed routing
 ended its first round at 601 markers (R27: 382, R31's two routes 687 and 748). After 12
 iterations about 900 of its 1,302 markers lay in one 15 x 15 um window, the mouth of the hi
-channel (x 44 to 60 um, y 60 to 75 um), and most of the rest in the lo channel's mouth:
+channel (x 44 to 60 um, y 60 to 75 um), and most of the rest beside it or in the lo channel's mouth:
 
 ::
 
