@@ -44,6 +44,13 @@ set min_clock_routing_layer M4
 set detour_buffer BUFx4_ASAP7_75t_L
 set hold_margin 0
 set hold_buffer_percent 50
+# The scan chains are stitched again after the tree, each register taking next the nearest one at
+# a cost of 2 um for each ps of hold its link is expected to miss. A link between two leaves
+# loses its hold slack to the derates below their common branch; one within a leaf keeps at
+# least 14.4 ps at ff. Global routing then placed 3,283 hold buffers instead of 5,235, and 90
+# instead of 178 in the hi channel's mouth (run R35).
+set scan_restitch 1
+set scan_restitch_slack_cost 2
 
 # routing
 # The router's last iteration in each round of detailed routing (iterations count from 0).
