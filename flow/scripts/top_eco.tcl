@@ -160,9 +160,12 @@ if {!$capped && ($setup_before < 0 || $hold_before < $eco_hold_margin || $slew_b
 
   global_route -start_incremental
 
-  # repair slew and load, scan_en's net too
+  # Repair slew and load, scan_en's net too, with a margin for the wires that the repair's
+  # own nets and their neighbours get once they are routed again. Without it the trial of run
+  # R34 came back from its ECO routes with 42 pins over 320 ps at ss, up to 347.9 ps, on nets
+  # that the repair had left just under the limit.
   unset_case_analysis $constant_ports
-  repair_design
+  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
   set_case_analysis 0 $constant_ports
 
   # Setup misses left after global routing are logic in the debug paths, which sizing and
@@ -170,8 +173,40 @@ if {!$capped && ($setup_before < 0 || $hold_before < $eco_hold_margin || $slew_b
   # the margin that flat timing needs.
   allow_slvt
   repair_timing -setup -setup_margin $setup_margin -sequence vt_swap -skip_last_gasp
+  # The routed misses are a few ps, so hold takes only the settings' smallest delay cells.
+  # With every HB cell free, the trial of run R34 put an HB4xp67 (83 ps at ff, 171 ps at ss
+  # on its routed wire) on load_slot[2]'s way into debug_write_odd[0] for the 0.9 ps that
+  # l1_hit_reg's path lacked of the 5 ps margin, and left setup at -30.8 ps there.
   set_flow_dont_use
-  unset_dont_use [get_lib_cells HB*$lvt_suffix]
+  unset_dont_use [get_lib_cells $eco_hold_cells]
+  repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $setup_margin \
+    -max_buffer_percent $hold_buffer_percent
+
+  # Scan shift times the feeds from the scan inputs into the partitions' chains for hold at
+  # a minimum input delay of 0, which the functional constraints leave out (a scan input
+  # has only a maximum delay there). The trial of run R34 missed hold by up to 36.8 ps at ff in
+  # shift on scan_in[135] into lane 3. Those inputs take the shift constraints' minimum
+  # here, the debug chain's on the debug clock, and hold is repaired once more.
+  set handle [open flow/sdc/vrf_top.shift.sdc]
+  set shift_sdc [read $handle]
+  close $handle
+  if {![regexp -line {^set debug_chain (\d+)$} $shift_sdc -> debug_chain]} {
+    error "no debug chain in flow/sdc/vrf_top.shift.sdc"
+  }
+  set debug_scan_in [get_ports "scan_in\[$debug_chain\]"]
+  if {![llength $debug_scan_in]} {
+    error "no port scan_in\[$debug_chain\]"
+  }
+  # the references that the constraints take, the registers nearest each clock's mean arrival
+  set core_reference [at_mean_arrival clk]
+  set debug_reference [at_mean_arrival dbg_clk]
+  foreach port [get_ports scan_in*] {
+    if {$port eq $debug_scan_in} {
+      set_input_delay {*}$debug_reference -min 0 $port
+    } else {
+      set_input_delay {*}$core_reference -min 0 $port
+    }
+  }
   repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $setup_margin \
     -max_buffer_percent $hold_buffer_percent
   set_flow_dont_use

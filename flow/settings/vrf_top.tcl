@@ -147,6 +147,10 @@ set route_round_iterations {16 16 16}
 set routing_adjustments {M2 0.1 M3 0.05 M4 0.1 M5 0.05 M6 0.05 M7 0.05}
 set route_hold_margin 0
 set eco_hold_margin 5
+# The ECO repairs slew and load to this share under the limits, and hold with these cells
+# only (flow/scripts/top_eco.tcl says why).
+set eco_slew_margin 10
+set eco_hold_cells {HB1xp67_ASAP7_75t_L}
 
 # fill
 set filler_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
