@@ -235,9 +235,24 @@ if {!$capped && ($setup_before < 0 || $hold_before < $eco_hold_margin || $slew_b
   set_case_analysis 0 $constant_ports
   upsize_clock_drivers
 
-  # repair setup, then hold with the margin that flat timing needs
+  # Repair setup, then hold: to zero on every path, and to the margin that flat timing needs
+  # on the paths through the partition's ports. A path between two of the partition's own
+  # registers or macros sees the same tree and wires in flat timing, so it needs no margin.
+  # Repaired to the margin everywhere, the lane's route of run R36 took 660 hold buffers for
+  # 664 endpoints, 57 of which missed hold at all (53 of them scan links), and the ECO's routes
+  # stood at 1,593 markers in both channel mouths after nine iterations.
   repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
   unset_dont_use [get_lib_cells HB*$lvt_suffix]
+  repair_timing -hold -hold_margin 0 -setup_margin $setup_margin \
+    -max_buffer_percent $hold_buffer_percent
+  set internal [all_registers]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend internal [get_cells [string map {[ \\[ ] \\]} [$inst getName]]]
+    }
+  }
+  # The session ends after the repair, so these exceptions reach no later timing.
+  set_false_path -hold -from $internal -to $internal
   repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $setup_margin \
     -max_buffer_percent $hold_buffer_percent
   set_flow_dont_use
