@@ -66,12 +66,24 @@ set aside. On the same route it put in 57 and 5 hold buffers and changed 149 cel
 nets (against 747 cells on 1,494 nets).
 
 The ECO's routes of the 298 nets went 6,388, 1,305 and down to 119 markers in round 1, 9 after
-round 2 and 8 after six iterations of round 3 (95 of round 2's 104 markers after eight
-iterations stood at the two mouths again: x 45 to 55 um, y 65 to 75 um, and x 25 to 30 um,
-y 70 to 75 um). The ECO stage fails unless its rounds end without markers, and it had not ended
-when the session's runs were stopped, so the lane has no final stage, sign-off or views from
-this run. The new cells still land in the mouths; placing the ECO's cells outside them is the
-next step.
+round 2, and 7 after rounds 3 and 4 (95 of round 2's 104 markers after eight iterations stood
+at the two mouths again: x 45 to 55 um, y 65 to 75 um, and x 25 to 30 um, y 70 to 75 um). It
+was stopped in round 5, since two of the seven cannot be routed away:
+
+::
+
+   Metal Spacing  net:VDD net:res_data[57]   (31.536, 0.275) - (31.560, 0.312) on M5
+   Metal Spacing  net:VDD net:operand_b[6]   (4.128, 0.275) - (4.152, 0.312) on M5
+
+Both ports are M5 pins on the lane's south edge (x 31.536 to 31.560 um and 4.128 to 4.152 um,
+y 0 to 0.24 um), and the middle VDD straps over the lo macro columns that run R31 added
+(``macro_middle_straps``) run on M5 at x 31.450 to 31.666 um and 3.964 to 4.180 um from
+y 0.312 um to the top: straight over the two pins, 72 nm from their ends. R34's rounds kept
+the same two markers. The straps must end at the macro rows, or the pins move off their
+columns. The other five are M4 spacings and a short at the lo odd and hi even macros' pin edges
+(x 27.54 to 27.59 um and 44.05 to 44.15 um), the class of run R20. The ECO stage fails unless its
+rounds end without markers, so the lane has no final stage, sign-off or views from this run.
+The ECO's new cells still land in the mouths; placing them outside is the next step there.
 
 Top ECO
 -------

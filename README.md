@@ -49,9 +49,9 @@ routing passes and the hi channel's mouth holds 90 hold buffers against 178. Run
 that setting (`scan_restitch`) on for the lane, whose detailed routing then went 320, 19, 5, 4
 and 4 markers over its five rounds (R34: 601 and 212, then stopped). The partitions' ECO now
 repairs hold to zero on every path and to the flat-timing margin only on the paths through the
-partition's ports, which took the lane's ECO from 660 hold buffers to 62; its routes stood at 8
-markers at the channel mouths when the session's runs ended, so the lane has no final stage
-from R36. The top's ECO now repairs hold
+partition's ports, which took the lane's ECO from 660 hold buffers to 62; its routes ended at 7
+markers, two of them M5 spacings that no route can clear, between the middle VDD straps of run
+R31 and two south-edge port pins right below them, so the lane has no final stage from R36. The top's ECO now repairs hold
 with the smallest hold cell only, repairs the scan inputs' hold in shift, and repairs slew with
 a margin; it has not yet run on routed wires. Every open item stands in
 `signoff/pending` with its reason and best figure.
