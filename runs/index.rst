@@ -138,6 +138,7 @@ R35   trial     vrf_lane   global route +0.8      \-       0.0        0        \
 R36   7b7d4c0   vrf_lane   clock tree   +0.8      0.0      -13.5      \-       \-     \-          r36_lane_restitched_route
 R36   7b7d4c0   vrf_lane   global route +0.8      \-       0.0        0        \-     \-          r36_lane_restitched_route
 R36   7b7d4c0   vrf_lane   detail route -73.0     \-       -6.6       0        4      \-          r36_lane_restitched_route
+R36   38e2845   vrf_lane   ECO          \-        \-       \-         0        7      \-          r36_lane_restitched_route
 R36   trial     vrf_top    clock tree   -50.8     -799.6   -10.8      \-       \-     \-          r36_lane_restitched_route
 R36   trial     vrf_top    clock tree   -13.8     -257.9   +0.8       \-       \-     \-          r36_lane_restitched_route
 ===== ========= ========== ============ ========= ======== ========== ======== ====== =========== ==========
@@ -166,4 +167,4 @@ on R28's placement with the same views; R28's placement trial fenced the write s
 lanes' pins. R29 the top's tree and global route on R27's placement with the same views. R27's partition sign-off rows ran on copies outside ``make``: the
 mask's clean route and the lane's route after its fourth round, each through the final stage
 without ECO repair; the partitions' rounds 2 on ran with the stack dropping as it was committed
-during the run (see the record). R31's mask ECO and sign-off ran outside ``make`` after its routing stage failed on one marker (see the record), and the lane's global route is that of its first route, which was stopped in its second round of detailed routing. R32 the top's tree and global route on the placement of commit 34a6630 with R27's views; its first row is that commit's own global route. R33's bench row is the sign-off bench of its record. R34's top detailed route is that of the top's stages of R32 on R27's partition views (``VIEW_DIR``), with setup and hold read by its ECO on the routed wires before repair; the ECO trial ran outside ``make`` on R27's lane views and this run's mask views and routed to 0 markers in three rounds, and its sign-off trial ran the layout checks on a copy of the top's configuration that names R27's lane. R34's lane detailed route is the count after its second round; its third stood at 183 when it was stopped. The lane's global-route trial derated M3 by 0.20 and overflowed. R35 the lane's tree and global route on R34's placement outside ``make``, with the scan chains stitched again after the tree at a cost of 2 um for each ps of expected hold miss. R36's lane detailed route gives the setup and hold that its ECO read on the routed wires before repair. R36's top trials ran the tree stage outside ``make`` on R34's placement and R27's partition views: the first with HB4xp67 delay chains (and branch drivers moved toward their loads), the second with the branch drivers moved only; neither was kept.
+during the run (see the record). R31's mask ECO and sign-off ran outside ``make`` after its routing stage failed on one marker (see the record), and the lane's global route is that of its first route, which was stopped in its second round of detailed routing. R32 the top's tree and global route on the placement of commit 34a6630 with R27's views; its first row is that commit's own global route. R33's bench row is the sign-off bench of its record. R34's top detailed route is that of the top's stages of R32 on R27's partition views (``VIEW_DIR``), with setup and hold read by its ECO on the routed wires before repair; the ECO trial ran outside ``make`` on R27's lane views and this run's mask views and routed to 0 markers in three rounds, and its sign-off trial ran the layout checks on a copy of the top's configuration that names R27's lane. R34's lane detailed route is the count after its second round; its third stood at 183 when it was stopped. The lane's global-route trial derated M3 by 0.20 and overflowed. R35 the lane's tree and global route on R34's placement outside ``make``, with the scan chains stitched again after the tree at a cost of 2 um for each ps of expected hold miss. R36's lane detailed route gives the setup and hold that its ECO read on the routed wires before repair, and its ECO row the markers after the ECO's fourth round of routes, when it was stopped (no timing after repair was written). R36's top trials ran the tree stage outside ``make`` on R34's placement and R27's partition views: the first with HB4xp67 delay chains (and branch drivers moved toward their loads), the second with the branch drivers moved only; neither was kept.
