@@ -54,9 +54,9 @@ Its first run repaired setup (84 cells sized up, 2 cloned) and then hold to the 
 every path: 660 hold buffers for 664 endpoints. A probe of the same routed wires found only 57
 endpoints below zero at ff (53 of them scan links between two of the lane's registers, one from
 a port into a macro and one from a port into a scan input) and 2 at ss; the rest lay between 0
-and 5 ps. Those buffers went to both channel mouths, and the ECO's routes stood at 1,593
+and 5 ps. Those buffers went to both channel mouths, and the ECO's routes stood at 1,667
 markers after nine iterations (500 at the lo mouth, x 20 to 30 um, y 70 to 80 um, and 1,071 at
-the hi mouth, x 40 to 60 um, y 60 to 80 um). The run was stopped.
+the hi mouth, x 40 to 60 um, y 60 to 80 um) and 1,593 after ten. The run was stopped.
 
 The margin is for flat timing, which sees a partition's ports against the top's wires and tree.
 A path between two of the partition's own registers or macros sees the same tree and wires
@@ -96,7 +96,7 @@ which the ECO's own report showed before its routes:
   routed wires before the ECO, the worst hold path through that input's buffer was
   ``l1_hit_reg`` at +4.1 ps at ff against the ECO's 5 ps margin; the four
   ``debug_write_odd`` registers had +32.8 to +51.5 ps. The repair bought 0.9 ps of hold with
-  the platform's slowest hold cell, and sign-off then read +110.9 ps of hold on that path. The
+  the platform's slowest hold cell, and sign-off then read at least +110.9 ps of hold on every path through it. The
   ECO now takes only the settings' hold cells (``eco_hold_cells``, HB1xp67 for the top): its
   misses on the routed wires are a few ps (-17.6 ps at most with the margin).
 * Shift hold -36.8 ps at ff, ``scan_in[135]`` into ``u_lane3/scan_in[28]`` (and three more scan
