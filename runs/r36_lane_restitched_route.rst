@@ -79,8 +79,14 @@ Both ports are M5 pins on the lane's south edge (x 31.536 to 31.560 um and 4.128
 y 0 to 0.24 um), and the middle VDD straps over the lo macro columns that run R31 added
 (``macro_middle_straps``) run on M5 at x 31.450 to 31.666 um and 3.964 to 4.180 um from
 y 0.312 um to the top: straight over the two pins, 72 nm from their ends. R34's rounds kept
-the same two markers. The straps must end at the macro rows, or the pins move off their
-columns. The other five are M4 spacings and a short at the lo odd and hi even macros' pin edges
+the same two markers. The pin placement keeps clear of the grid's regular straps, which the
+grid stops 0.3 um short of an edge where a pin lies closer, but it did not know the middle
+straps. It now keeps the same clearance from them (``flow/scripts/place_pins.py``, from the
+macros that the floorplan stage records from ``macro_middle_straps``). On the lane's
+floorplan and grid stages run by hand (outside ``make``), ``operand_b[6]`` moved to x 4.656 um
+and ``res_data[57]`` to x 33.696 um; 108 of the lane's 882 pins moved (57 on the south edge, 51
+on the north), by 2.4 um at most, and both middle
+straps now run the lane's full height, 0 to 162.54 um, as the regular straps do. Not yet routed. The other five are M4 spacings and a short at the lo odd and hi even macros' pin edges
 (x 27.54 to 27.59 um and 44.05 to 44.15 um), the class of run R20. The ECO stage fails unless its
 rounds end without markers, so the lane has no final stage, sign-off or views from this run.
 The ECO's new cells still land in the mouths; placing them outside is the next step there.

@@ -30,6 +30,10 @@ source $platform_dir/openRoad/make_tracks.tcl
 set block [ord::get_db_block]
 odb::dbStringProperty_create $block flow_min_routing_layer $min_routing_layer
 odb::dbStringProperty_create $block flow_max_routing_layer $max_routing_layer
+# the macros that the grid puts a strap over, which the pins keep clear of
+if {[info exists macro_middle_straps]} {
+  odb::dbStringProperty_create $block flow_middle_strap_macros [lindex $macro_middle_straps 1]
+}
 save_stage 1_0_init
 
 # place macros or partitions and pins, then swap in the scan flops

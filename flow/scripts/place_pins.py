@@ -2,6 +2,7 @@
 """Pin placement"""
 
 import bisect
+import fnmatch
 import sys
 
 import odb
@@ -28,10 +29,30 @@ def strap_spans(straps, start, length):
     return spans
 
 
+def middle_strap_spans(level_plan, block, units):
+    """Keep-out ranges around the straps over the middle of the macros that the settings name
+    (macro_middle_straps), which the grid adds to a partition's straps. Two south-edge pins of
+    the lane sat under those straps, which then stopped 0.072 um above them, and detailed
+    routing kept an M5 spacing marker at each (runs R34 and R36)."""
+    pattern = flowdb.string_property(block, "flow_middle_strap_macros")
+    if not pattern:
+        return []
+    width = level_plan["straps"]["width"]
+    spans = []
+    for inst in flowdb.macros(block):
+        if fnmatch.fnmatchcase(inst.getName(), pattern):
+            # the grid's offset, as flow/scripts/pdn.tcl gives it, is the strap's centre
+            box = inst.getBBox()
+            centre = units.um((box.xMin() + box.xMax()) // 2) - width / 2
+            spans.append((centre - width / 2 - STRAP_CLEARANCE, centre + width / 2 + STRAP_CLEARANCE))
+    return spans
+
+
 def edge_spans(level_plan, edge, tech, block, units):
     """Straps that cross the edge on or below its highest pin layer."""
     if "straps" in level_plan:
-        return strap_spans(level_plan["straps"], 0.0, units.um(block.getDieArea().dx()))
+        return (strap_spans(level_plan["straps"], 0.0, units.um(block.getDieArea().dx()))
+                + middle_strap_spans(level_plan, block, units))
     core = block.getCoreArea()
     highest = max(tech.findLayer(name).getRoutingLevel() for name in level_plan["pins"][edge]["layers"])
     spans = []
