@@ -51,7 +51,8 @@ and 4 markers over its five rounds (R34: 601 and 212, then stopped). The partiti
 repairs hold to zero on every path and to the flat-timing margin only on the paths through the
 partition's ports, which took the lane's ECO from 660 hold buffers to 62; its routes ended at 7
 markers, two of them M5 spacings that no route can clear, between the middle VDD straps of run
-R31 and two south-edge port pins right below them, so the lane has no final stage from R36. The top's ECO now repairs hold
+R31 and two south-edge port pins right below them, so the lane has no final stage from R36.
+The lane's pins now keep clear of those straps, as of the regular ones (not yet routed). The top's ECO now repairs hold
 with the smallest hold cell only, repairs the scan inputs' hold in shift, and repairs slew with
 a margin; it has not yet run on routed wires. Every open item stands in
 `signoff/pending` with its reason and best figure.
