@@ -86,7 +86,17 @@ macros that the floorplan stage records from ``macro_middle_straps``). On the la
 floorplan and grid stages run by hand (outside ``make``), ``operand_b[6]`` moved to x 4.656 um
 and ``res_data[57]`` to x 33.696 um; 108 of the lane's 882 pins moved (57 on the south edge, 51
 on the north), by 2.4 um at most, and both middle
-straps now run the lane's full height, 0 to 162.54 um, as the regular straps do. Not yet routed. The other five are M4 spacings and a short at the lo odd and hi even macros' pin edges
+straps now run the lane's full height, 0 to 162.54 um, as the regular straps do.
+
+Under ``make`` on the moved pins (commit ``058e0e4``), the lane's tree stage stopped: placement
+repair had put a buffer on the scan link into ``load_entry[583]``, and the re-stitch took any
+buffer on a link for an error. It now takes such buffers off once the chains are stitched
+again, where they drive nothing (``flow/scripts/scan_restitch.tcl``); on that placement it
+removed one of two (the other still drives a load). The tree stage then passed: setup -7.5 ps
+at ss, hold -8.2 ps at ff, 3,406 hold buffers and 3,128 chains of scan-link hold buffers
+(R36's placement: +0.8 ps, -13.5 ps, 2,633 and 2,307); the links within one leaf went from
+1,176 to 1,695 (R36: 1,169 to 2,239). The re-stitch gains less on the new placement, which the
+next run has to read. Global routing was running when the session's runs ended. The other five are M4 spacings and a short at the lo odd and hi even macros' pin edges
 (x 27.54 to 27.59 um and 44.05 to 44.15 um), the class of run R20. The ECO stage fails unless its
 rounds end without markers, so the lane has no final stage, sign-off or views from this run.
 The ECO's new cells still land in the mouths; placing them outside is the next step there.

@@ -202,12 +202,30 @@ foreach net [$block getNets] {
   }
 }
 
+# The buffers that drive a scan input from the register before it. Placement repair puts
+# them on long links; once the chains are stitched again they drive nothing and are removed.
+# On the lane's placement of commit 058e0e4 one stood on the link into load_entry[583].
+proc link_buffers {si_iterm} {
+  set found {}
+  set net [$si_iterm getNet]
+  while {$net ne "NULL" && [set driver [$net getFirstOutput]] ne "NULL"} {
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      break
+    }
+    lappend found $inst
+    set net [[$inst findITerm A] getNet]
+  }
+  return $found
+}
+
 # trace each chain from its scan input
 set synchronizer_first ""
 if {[dict exists $level_plan scan synchronizer_first]} {
   set synchronizer_first [dict get $level_plan scan synchronizer_first]
 }
 set chains {}
+set old_link_buffers {}
 foreach bterm [$block getBTerms] {
   if {![regexp {^scan_in\[([0-9]+)\]$} [$bterm getName] -> chain]} {
     continue
@@ -221,7 +239,7 @@ foreach bterm [$block getBTerms] {
   while {[lindex $found 0] eq "register"} {
     set inst [[lindex $found 1] getInst]
     if {[llength $registers] && [llength $found] > 2} {
-      error "a buffer stands on the scan link into [$inst getName]"
+      lappend old_link_buffers {*}[link_buffers [lindex $found 1]]
     }
     if {[lsearch -exact $registers $inst] >= 0} {
       error "chain $chain loops at [$inst getName]"
@@ -307,6 +325,26 @@ foreach chain [lsort -integer [dict keys $chains]] {
   $tail connect $net
 }
 close $listing
+
+# remove the old links' buffers, which now drive nothing
+set removed_buffers 0
+foreach inst $old_link_buffers {
+  set output [[$inst findITerm Y] getNet]
+  if {$output ne "NULL" && ([llength [$output getITerms]] > 1 || [llength [$output getBTerms]])} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+      $iterm disconnect
+    }
+  }
+  odb::dbInst_destroy $inst
+  if {$output ne "NULL"} {
+    odb::dbNet_destroy $output
+  }
+  incr removed_buffers
+}
+puts "removed $removed_buffers of [llength $old_link_buffers] buffers on the old scan links"
 puts [format "scan chains stitched again: %d chains, links %d um before and %d um after, within one clock leaf %d before and %d after" \
   [dict size $chains] [expr {round([ord::dbu_to_microns $wire_before])}] [expr {round([ord::dbu_to_microns $wire_after])}] \
   $shared_before $shared_after]
