@@ -139,6 +139,8 @@ R36   7b7d4c0   vrf_lane   clock tree   +0.8      0.0      -13.5      \-       \
 R36   7b7d4c0   vrf_lane   global route +0.8      \-       0.0        0        \-     \-          r36_lane_restitched_route
 R36   7b7d4c0   vrf_lane   detail route -73.0     \-       -6.6       0        4      \-          r36_lane_restitched_route
 R36   38e2845   vrf_lane   ECO          \-        \-       \-         0        7      \-          r36_lane_restitched_route
+R36   5a10f07   vrf_lane   clock tree   -7.5      -31.4    -8.2       \-       \-     \-          r36_lane_restitched_route
+R36   5a10f07   vrf_lane   global route +14.8     \-       0.0        0        \-     \-          r36_lane_restitched_route
 R36   trial     vrf_top    clock tree   -50.8     -799.6   -10.8      \-       \-     \-          r36_lane_restitched_route
 R36   trial     vrf_top    clock tree   -13.8     -257.9   +0.8       \-       \-     \-          r36_lane_restitched_route
 ===== ========= ========== ============ ========= ======== ========== ======== ====== =========== ==========

@@ -96,7 +96,7 @@ removed one of two (the other still drives a load). The tree stage then passed: 
 at ss, hold -8.2 ps at ff, 3,406 hold buffers and 3,128 chains of scan-link hold buffers
 (R36's placement: +0.8 ps, -13.5 ps, 2,633 and 2,307); the links within one leaf went from
 1,176 to 1,695 (R36: 1,169 to 2,239). The re-stitch gains less on the new placement, which the
-next run has to read. Global routing was running when the session's runs ended. The other five are M4 spacings and a short at the lo odd and hi even macros' pin edges
+next run has to read. Global routing then ended with no overflow, setup +14.8 ps at ss and hold 0.0 ps at ff, with 351 repair cells (R36's placement: +0.8 ps, 0.0 ps, 712); the lane was not routed in detail on it. The other five are M4 spacings and a short at the lo odd and hi even macros' pin edges
 (x 27.54 to 27.59 um and 44.05 to 44.15 um), the class of run R20. The ECO stage fails unless its
 rounds end without markers, so the lane has no final stage, sign-off or views from this run.
 The ECO's new cells still land in the mouths; placing them outside is the next step there.
