@@ -110,8 +110,27 @@ foreach report [glob -nocomplain $report_dir/route_drc.rpt $report_dir/route_drc
     set drc_report $report
   }
 }
-if {$drc_report eq "" || [file mtime $drc_report] < [file mtime $build_dir/5_route.odb]} {
-  error "no report of the routing rounds that wrote $build_dir/5_route.odb"
+# The report must give the count of markers that the routing stage's log ends with. Dates
+# can't tie it to the database: a routing stage whose inputs are unchanged keeps its database
+# and renews its date, which stopped the mask's ECO in run R37.
+# ROUTE_LOG names the log of rounds run outside make.
+set route_log $build_dir/logs/5_route.log
+if {[info exists ::env(ROUTE_LOG)] && $::env(ROUTE_LOG) ne ""} {
+  set route_log $::env(ROUTE_LOG)
+}
+set logged ""
+if {[file exists $route_log]} {
+  set handle [open $route_log]
+  foreach line [split [read $handle] \n] {
+    regexp {^route_rounds: detailed routing ends with (\d+) violations} $line -> logged
+  }
+  close $handle
+}
+if {$drc_report eq "" || $logged eq ""} {
+  error "no report of the routing rounds, or no count of their markers in $route_log"
+}
+if {[router_markers $drc_report] != $logged} {
+  error "$drc_report gives [router_markers $drc_report] markers, the rounds' log $route_log ends with $logged"
 }
 puts "routing markers from $drc_report"
 set markers [router_markers $drc_report]
