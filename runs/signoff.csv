@@ -17,18 +17,18 @@ vrf_mask,bench_cycles,1342
 vrf_mask,bench_ops_per_cycle,1
 vrf_mask,bench_window_end_ns,1409.3
 vrf_mask,bench_window_start_ns,272.75
-vrf_mask,cell_area_um2,4002.31
+vrf_mask,cell_area_um2,4001.6
 vrf_mask,core_area_um2,6018.62
 vrf_mask,die_area_um2,6038.69
 vrf_mask,excepted_endpoints,0
 vrf_mask,exceptions,2
-vrf_mask,hold_slack_ns,0.005053
+vrf_mask,hold_slack_ns,0.002791
 vrf_mask,period_ns,1.111
-vrf_mask,power_mw,7.09707
-vrf_mask,setup_slack_ns,0.024947
+vrf_mask,power_mw,7.09705
+vrf_mask,setup_slack_ns,0.024573
 vrf_mask,synth_cells,22396
 vrf_mask,timed_endpoints,21646
-vrf_mask,wire_length_um,243901
+vrf_mask,wire_length_um,243883
 vrf_top,bench_cycles,1342
 vrf_top,bench_ops_per_cycle,1
 vrf_top,cell_area_um2,2389.91
