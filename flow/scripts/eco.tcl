@@ -111,6 +111,82 @@ proc upsize_clock_drivers {} {
   return $upsized
 }
 
+# Close the macros' pin edges to routing where they hold no pin. The register file's abstract
+# leaves a strip of 0.1 um between its outline and its M1-M4 obstruction along the pin edge, and
+# its M4 supply stripes end 4 nm short of the obstruction. Between the pin groups that strip is a
+# track that only a wire breaking the spacing to the obstruction or a stripe can use, and the
+# lane's last markers stood there in runs R27, R36 and R37 (at y 79.7 to 80.8 um of the a-copies,
+# between rdata_out[63] and wdata_in[0]). No wire of R36's routed lane lay in these spans besides
+# the marked ones. The obstructions on M3 and M4 keep 0.15 um from every signal pin.
+proc block_pin_free_edges {} {
+  set block [ord::get_db_block]
+  set margin [ord::microns_to_dbu 0.15]
+  set shortest [ord::microns_to_dbu 0.3]
+  set tech [[ord::get_db] getTech]
+  set layers [lmap name {M3 M4} {$tech findLayer $name}]
+  set spans 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+      continue
+    }
+    # depth of the strip in the master's frame: to the obstruction or the first supply stripe
+    set depth ""
+    foreach box [$master getObstructions] {
+      if {[[$box getTechLayer] getName] eq "M4" && ($depth eq "" || [$box xMin] < $depth)} {
+        set depth [$box xMin]
+      }
+    }
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] in {POWER GROUND}} {
+        foreach mpin [$mterm getMPins] {
+          foreach box [$mpin getGeometry] {
+            if {[[$box getTechLayer] getName] eq "M4" && [$box xMin] < $depth} {
+              set depth [$box xMin]
+            }
+          }
+        }
+      }
+    }
+    set box [$inst getBBox]
+    switch [$inst getOrient] {
+      R0 {set x0 [$box xMin]; set x1 [expr {[$box xMin] + $depth}]}
+      MY {set x0 [expr {[$box xMax] - $depth}]; set x1 [$box xMax]}
+      default {error "block_pin_free_edges: [$inst getName] is placed [$inst getOrient], which it does not handle"}
+    }
+    # the signal pins in the strip, bottom to top
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set pin [$iterm getBBox]
+      set middle [expr {([$pin xMin] + [$pin xMax]) / 2}]
+      if {$middle >= $x0 && $middle <= $x1} {
+        lappend pins [list [$pin yMin] [$pin yMax]]
+      }
+    }
+    if {![llength $pins]} {
+      error "block_pin_free_edges: [$inst getName] has no signal pin in its edge strip"
+    }
+    set top [expr {[$box yMax] + $margin}]
+    set below [expr {[$box yMin] - $margin}]
+    foreach pin [concat [lsort -integer -index 0 $pins] [list [list $top $top]]] {
+      lassign $pin pin_bottom pin_top
+      set y0 [expr {$below + $margin}]
+      set y1 [expr {$pin_bottom - $margin}]
+      if {$y1 - $y0 >= $shortest} {
+        foreach layer $layers {
+          odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1
+        }
+        incr spans
+      }
+      set below [expr {max($below, $pin_top)}]
+    }
+  }
+  puts "closed $spans pin-free spans of the macros' pin edges on M3 and M4"
+}
+
 set ::clock_tree_built 1
 if {$eco_step eq "report"} {
   open_stage $build_dir/6_1_eco.odb later
@@ -318,6 +394,8 @@ if {!$capped && ($setup_before < 0 || $hold_before < $eco_hold_margin || $slew_b
     }
   }
   puts "repair changed $repaired cells, [dict size $touched] nets to route again"
+
+  block_pin_free_edges
 
   # Route the touched nets globally. The rounds of detailed routing follow in processes of
   # their own, as in the routing stage.
