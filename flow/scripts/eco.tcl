@@ -117,13 +117,24 @@ proc upsize_clock_drivers {} {
 # track that only a wire breaking the spacing to the obstruction or a stripe can use, and the
 # lane's last markers stood there in runs R27, R36 and R37 (at y 79.7 to 80.8 um of the a-copies,
 # between rdata_out[63] and wdata_in[0]). No wire of R36's routed lane lay in these spans besides
-# the marked ones. The obstructions on M3 and M4 keep 0.15 um from every signal pin.
-proc block_pin_free_edges {} {
+# the marked ones. The obstructions on M3 and M4 keep 0.15 um from every signal pin. M5 is
+# closed over the whole strip: the pins are reached on M4 from outside (2,500 M4 shapes in the
+# strips of R37's route against 4 M5 wires and 7 M4-M5 vias), and the ECO of R37 ended its five
+# rounds on a short between such a via's M4 pad and the obstruction (_15005_ at
+# u_sram_a_odd_lo, x 27.586 um, between two pins). The M5 closure stops 2 um short of the
+# macro's corners and leaves the M5 wires already there in place: closed to the corners, with
+# the nets on M5 there routed again, it put them into 11 shorts and spacings at the a copies'
+# lower corners, which two rounds of the ECO's routes kept. The procedure returns the nets to
+# route again, none at present.
+proc block_pin_free_edges {rerouted} {
   set block [ord::get_db_block]
   set margin [ord::microns_to_dbu 0.15]
   set shortest [ord::microns_to_dbu 0.3]
   set tech [[ord::get_db] getTech]
   set layers [lmap name {M3 M4} {$tech findLayer $name}]
+  set m5 [$tech findLayer M5]
+  set corner [ord::microns_to_dbu 2.0]
+  set strips {}
   set spans 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -183,8 +194,143 @@ proc block_pin_free_edges {} {
       }
       set below [expr {max($below, $pin_top)}]
     }
+    set y0 [expr {[$box yMin] + $corner}]
+    set y1 [expr {[$box yMax] - $corner}]
+    lappend strips [list $x0 $y0 $x1 $y1]
   }
-  puts "closed $spans pin-free spans of the macros' pin edges on M3 and M4"
+  # The M5 wires and M4-M5 vias of signal nets already in a strip keep their place with 0.3 um
+  # on either side, and the rest of the strip is closed on M5. The nets to be routed again
+  # (a dict by name) lose their wires and keep no place.
+  set busy {}
+  set itr [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$net getSigType] in {POWER GROUND} || ![llength $strips]
+        || [dict exists $rerouted [$net getName]]} {
+      continue
+    }
+    $itr begin $wire
+    while {[$itr getNextPath $path]} {
+      while {[$itr getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL" || [[$via getTopLayer] getName] ne "M5"} {
+            continue
+          }
+        } elseif {[[$shape getTechLayer] getName] ne "M5"} {
+          continue
+        }
+        set box [$shape getBox]
+        set index 0
+        foreach strip $strips {
+          lassign $strip x0 y0 x1 y1
+          if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+            dict lappend busy $index [list [expr {[$box yMin] - $shortest}] [expr {[$box yMax] + $shortest}]]
+          }
+          incr index
+        }
+      }
+    }
+  }
+  set closed 0
+  set index 0
+  foreach strip $strips {
+    lassign $strip x0 y0 x1 y1
+    set intervals [expr {[dict exists $busy $index] ? [lsort -integer -index 0 [dict get $busy $index]] : {}}]
+    set below $y0
+    foreach interval [concat $intervals [list [list $y1 $y1]]] {
+      lassign $interval start end
+      if {min($start, $y1) - $below >= $shortest} {
+        odb::dbObstruction_create $block $m5 $x0 $below $x1 [expr {min($start, $y1)}]
+        incr closed
+      }
+      set below [expr {max($below, $end)}]
+    }
+    incr index
+  }
+  puts "closed $spans pin-free spans of the macros' pin edges on M3 and M4, and $closed spans of their edge strips on M5 beside [dict size $busy] strips' own M5 wires"
+  return {}
+}
+
+# The nets on paths with less setup slack at ss than the guard, which the hold repair leaves
+# alone. OpenROAD's hold repair buffers a path where the hold miss starts, and a port's data
+# that fans out to three macro copies gets the buffers before the fan-out. In run R37 the lane's
+# dbg_wdata[16] reached u_sram_a_odd_lo 8.9 ps early at ff (its clock behind four balance
+# cells) and u_sram_c_odd_hi with 94.3 ps of setup at ss; the repair put three HB1xp67 in front
+# of the NAND2 that feeds all copies, and setup at the c copy read -150.9 ps on the ECO's routes.
+# Kept off those nets, the buffers go on the early copy's own branch.
+proc setup_critical_nets {guard} {
+  set nets {}
+  foreach path [find_timing_paths -path_delay max -scenes ss -slack_max $guard \
+                  -group_path_count 100000 -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port]} {
+        set net [get_nets -quiet [get_full_name $pin]]
+      } else {
+        set net [get_nets -quiet -of_objects $pin]
+      }
+      foreach item $net {
+        dict set nets [get_full_name $item] $item
+      }
+    }
+  }
+  return [dict values $nets]
+}
+
+# A hold miss that the repair left, on a net that it had to leave alone, gets a buffer of its
+# own right in front of the early endpoint, where the endpoint itself has the setup slack for
+# it. In run R37, dbg_wdata[16]'s net from its OAI21 drives u_sram_a_odd_lo directly and the
+# BUFx5 on to the b and c copies, so only a buffer for the a copy's pin alone mends its -10.9 ps.
+proc hold_buffers_at_loads {margin guard cell rounds} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell]
+  set added 0
+  set left {}
+  for {set round 0} {$round < $rounds} {incr round} {
+    set ends {}
+    foreach path [find_timing_paths -path_delay min -scenes ff -slack_max $margin \
+                    -group_path_count 10000 -endpoint_path_count 1] {
+      lappend ends [get_property $path endpoint]
+    }
+    set left {}
+    set buffered 0
+    foreach pin $ends {
+      if {[get_property $pin is_port] || [get_property $pin slack_max] < $guard} {
+        lappend left [get_full_name $pin]
+        continue
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      set net [$iterm getNet]
+      set box [$iterm getBBox]
+      set index 0
+      while {[$block findInst eco_hold_$index] ne "NULL"} {
+        incr index
+      }
+      set name eco_hold_$index
+      # the hold repair's guard on the net is lifted for the change and put back
+      set kept [$net isDoNotTouch]
+      $net setDoNotTouch 0
+      set buffer [odb::dbInst_create $block $master $name]
+      set load_net [odb::dbNet_create $block ${name}_net]
+      $iterm disconnect
+      $iterm connect $load_net
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $load_net
+      $net setDoNotTouch $kept
+      $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+      $buffer setPlacementStatus PLACED
+      incr buffered
+    }
+    incr added $buffered
+    if {!$buffered} {
+      break
+    }
+  }
+  puts "hold at the loads: $added buffers; [llength $left] endpoints under [format %.1f $margin] ps left: [lrange $left 0 9]"
 }
 
 set ::clock_tree_built 1
@@ -337,9 +483,18 @@ if {!$capped && ($setup_before < 0 || $hold_before < $eco_hold_margin || $slew_b
   # 664 endpoints, 57 of which missed hold at all (53 of them scan links), and the ECO's routes
   # stood at 1,593 markers in both channel mouths after nine iterations.
   repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
-  unset_dont_use [get_lib_cells HB*$lvt_suffix]
+  # Hold takes the smallest delay cell only, as the top's ECO does. With every HB cell free,
+  # the lane's ECO of run R37 put in 160 hold buffers, all HB4xp67, among them hold10250 at
+  # 202.5 ps at ss between dbg_wdata[62] and u_sram_a_odd_lo's wdata_in[62]: setup, which the
+  # repair had left at -0.7 ps, read -123.0 ps on the ECO's routes.
+  unset_dont_use [get_lib_cells HB1xp67$lvt_suffix]
+  # Two HB1xp67 come to about 120 ps at ss on routed wires (R37), hence the guard.
+  set protected [setup_critical_nets 150]
+  puts "hold repair leaves [llength $protected] nets on paths under 150 ps of setup slack at ss alone"
+  set_dont_touch $protected
   repair_timing -hold -hold_margin 0 -setup_margin $setup_margin \
     -max_buffer_percent $hold_buffer_percent
+  hold_buffers_at_loads 0 150 HB1xp67$lvt_suffix 3
   set internal [all_registers]
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -350,6 +505,8 @@ if {!$capped && ($setup_before < 0 || $hold_before < $eco_hold_margin || $slew_b
   set_false_path -hold -from $internal -to $internal
   repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $setup_margin \
     -max_buffer_percent $hold_buffer_percent
+  hold_buffers_at_loads $eco_hold_margin 150 HB1xp67$lvt_suffix 3
+  unset_dont_touch $protected
   set_flow_dont_use
 
   # Place only the new and resized cells. The others are locked so that their wires stay.
@@ -386,7 +543,7 @@ if {!$capped && ($setup_before < 0 || $hold_before < $eco_hold_margin || $slew_b
       }
     }
   }
-  set touched [dict merge $touched $marked_nets]
+  set touched [dict merge $touched $marked_nets [block_pin_free_edges $marked_nets]]
   dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -394,8 +551,6 @@ if {!$capped && ($setup_before < 0 || $hold_before < $eco_hold_margin || $slew_b
     }
   }
   puts "repair changed $repaired cells, [dict size $touched] nets to route again"
-
-  block_pin_free_edges
 
   # Route the touched nets globally. The rounds of detailed routing follow in processes of
   # their own, as in the routing stage.
