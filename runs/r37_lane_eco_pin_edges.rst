@@ -108,9 +108,9 @@ over the strips too:
 * 2 um short of the corners and beside the M5 wires already there: ``_15005_`` again at
   y 79.056 um, in the span left open beside ``net2903``'s M5 wire, which the ECO routes again
   anyway as a marked net;
-* as before, with the marked nets' wires given no place: ``_15005_`` at y 74.544 um, inside the
-  2 um left open at the corner, after round 1 (this run's last ECO, still routing when the
-  record was written).
+* as before, with the marked nets' wires given no place (commit ``0c16493``): ``_15005_`` at
+  y 74.544 um after round 1 and 74.832 um after round 3, inside the 2 um left open at the
+  corner, and 1 marker after each of the six rounds, so the ECO stage failed.
 
 So the class is narrowed from the whole edge to one net that has to cross the macro column, and
 is not closed: the closure at the corner and that net's way round the column are the next step.
@@ -131,7 +131,7 @@ HB1xp67 only                          171 HB1xp67   -150.9     -0.9       7     
 HB1xp67, setup paths kept, loads      164 HB1xp67   not timed  not timed  \-         1, 1, 1, 1, 1
 + M5 closed over the whole strips     164 HB1xp67   not timed  not timed  \-         11, 11 (stopped)
 + M5 closed beside existing wires     164 HB1xp67   not timed  not timed  \-         1 (stopped)
-+ marked nets given no place          164 HB1xp67   not timed  not timed  \-         1 after round 1
++ marked nets given no place          164 HB1xp67   not timed  not timed  \-         1 in each of 6 rounds
 ===================================== ============= ========== ========== ========== ===================
 
 The rows without timing were stopped or failed before the ECO's report step, which times only a
