@@ -117,15 +117,22 @@ proc upsize_clock_drivers {} {
 # track that only a wire breaking the spacing to the obstruction or a stripe can use, and the
 # lane's last markers stood there in runs R27, R36 and R37 (at y 79.7 to 80.8 um of the a-copies,
 # between rdata_out[63] and wdata_in[0]). No wire of R36's routed lane lay in these spans besides
-# the marked ones. The obstructions on M3 and M4 keep 0.15 um from every signal pin. M5 is
-# closed over the whole strip: the pins are reached on M4 from outside (2,500 M4 shapes in the
-# strips of R37's route against 4 M5 wires and 7 M4-M5 vias), and the ECO of R37 ended its five
-# rounds on a short between such a via's M4 pad and the obstruction (_15005_ at
-# u_sram_a_odd_lo, x 27.586 um, between two pins). The M5 closure stops 2 um short of the
-# macro's corners and leaves the M5 wires already there in place: closed to the corners, with
-# the nets on M5 there routed again, it put them into 11 shorts and spacings at the a copies'
-# lower corners, which two rounds of the ECO's routes kept. The procedure returns the nets to
-# route again, none at present.
+# the marked ones. The obstructions on M3 and M4 keep 0.15 um from every signal pin.
+# On M5 the tracks where an M4-M5 via can't stand are closed over the macro's height: those whose
+# via would put its M4 pad across the obstruction's edge or within the wide-metal spacing of it
+# (72 nm in ASAP7), two per edge (27.516 and 27.564 um at the lo R0 copies, whose obstruction
+# starts at 27.586; 44.124 and 44.172 um at the hi MY copies). Every last marker of the lane's
+# ECO in run R37 was such a via on the nearer track: _15005_ at u_sram_a_odd_lo, x 27.586 um,
+# through six rounds, and the route's own net2903 at the same x; with that track closed, the
+# next route put net5344's via on the other one, 47 nm from the obstruction (run R38). Each
+# closure is one wire wide, so its neighbours keep the minimum spacing: the strip's whole width
+# closed on M5 is a wide shape, which asks 72 nm of every M5 wire beside it and put R37's trials
+# into shorts and spacings at the a copies' lower corners. M5 wires and vias of other nets
+# already on those tracks keep their place with 0.3 um on either side; the nets to be routed
+# again (a dict by name) keep no place. The M4 track right below and right above each macro lies
+# within the same 72 nm of the obstruction's foot and head, and is closed along it and 72 nm
+# beyond its ends: a trial of run R38 kept an M4 wire of even_write_data[82] there, y 73.416 um
+# under u_sram_a_even_hi, through its last three rounds.
 proc block_pin_free_edges {rerouted} {
   set block [ord::get_db_block]
   set margin [ord::microns_to_dbu 0.15]
@@ -133,19 +140,57 @@ proc block_pin_free_edges {rerouted} {
   set tech [[ord::get_db] getTech]
   set layers [lmap name {M3 M4} {$tech findLayer $name}]
   set m5 [$tech findLayer M5]
-  set corner [ord::microns_to_dbu 2.0]
-  set strips {}
+  set half_wire [expr {[$m5 getWidth] / 2}]
+  # half the x extent of the M4-M5 via's M4 pad
+  set via [$tech findVia VIA45]
+  if {$via eq "NULL"} {
+    error "block_pin_free_edges: the technology has no via VIA45"
+  }
+  set half_pad ""
+  foreach box [$via getBoxes] {
+    if {[[$box getTechLayer] getName] eq "M4"} {
+      set half_pad [expr {([$box xMax] - [$box xMin]) / 2}]
+    }
+  }
+  set grid [$block findTrackGrid $m5]
+  if {$half_pad eq "" || $grid eq "NULL"} {
+    error "block_pin_free_edges: no M4 pad on VIA45 or no M5 track grid"
+  }
+  set tracks [$grid getGridX]
+  set m4 [$tech findLayer M4]
+  set half_wire4 [expr {[$m4 getWidth] / 2}]
+  set grid4 [$block findTrackGrid $m4]
+  if {$grid4 eq "NULL"} {
+    error "block_pin_free_edges: no M4 track grid"
+  }
+  set rows [$grid4 getGridY]
+  set closures {}
   set spans 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![$master isBlock]} {
       continue
     }
-    # depth of the strip in the master's frame: to the obstruction or the first supply stripe
+    # depth of the strip in the master's frame: to the obstruction or the first supply stripe;
+    # and the obstruction's own edge on M4
     set depth ""
     foreach box [$master getObstructions] {
       if {[[$box getTechLayer] getName] eq "M4" && ($depth eq "" || [$box xMin] < $depth)} {
         set depth [$box xMin]
+      }
+    }
+    if {$depth eq ""} {
+      error "block_pin_free_edges: [$master getName] has no M4 obstruction"
+    }
+    set obstruction $depth
+    set wide ""
+    foreach box [$master getObstructions] {
+      if {[[$box getTechLayer] getName] eq "M4"} {
+        set wide [$m4 getSpacing [expr {min([$box xMax] - [$box xMin], [$box yMax] - [$box yMin])}] 0]
+        set obs_x0 [$box xMin]
+        set obs_x1 [$box xMax]
+        set obs_y0 [$box yMin]
+        set obs_y1 [$box yMax]
       }
     }
     foreach mterm [$master getMTerms] {
@@ -161,8 +206,14 @@ proc block_pin_free_edges {rerouted} {
     }
     set box [$inst getBBox]
     switch [$inst getOrient] {
-      R0 {set x0 [$box xMin]; set x1 [expr {[$box xMin] + $depth}]}
-      MY {set x0 [expr {[$box xMax] - $depth}]; set x1 [$box xMax]}
+      R0 {
+        set x0 [$box xMin]; set x1 [expr {[$box xMin] + $depth}]
+        set edge [expr {[$box xMin] + $obstruction}]
+      }
+      MY {
+        set x0 [expr {[$box xMax] - $depth}]; set x1 [$box xMax]
+        set edge [expr {[$box xMax] - $obstruction}]
+      }
       default {error "block_pin_free_edges: [$inst getName] is placed [$inst getOrient], which it does not handle"}
     }
     # the signal pins in the strip, bottom to top
@@ -194,20 +245,57 @@ proc block_pin_free_edges {rerouted} {
       }
       set below [expr {max($below, $pin_top)}]
     }
-    set y0 [expr {[$box yMin] + $corner}]
-    set y1 [expr {[$box yMax] - $corner}]
-    lappend strips [list $x0 $y0 $x1 $y1]
+    # the M5 tracks off the obstruction whose via pad reaches into its spacing
+    if {[$inst getOrient] eq "R0"} {
+      set closed_tracks [lmap x $tracks {
+        if {$x < $edge && $x + $half_pad > $edge - $wide} {set x} else continue
+      }]
+    } else {
+      set closed_tracks [lmap x $tracks {
+        if {$x > $edge && $x - $half_pad < $edge + $wide} {set x} else continue
+      }]
+    }
+    if {![llength $closed_tracks]} {
+      error "block_pin_free_edges: [$inst getName] has no M5 track whose via pad reaches its obstruction's spacing"
+    }
+    foreach x $closed_tracks {
+      lappend closures [list $m5 [expr {$x - $half_wire}] [$box yMin] [expr {$x + $half_wire}] [$box yMax]]
+    }
+    # the M4 tracks along the obstruction's foot and head within its spacing, out to the spacing
+    # beyond its ends
+    if {[$inst getOrient] eq "R0"} {
+      set foot_x0 [expr {[$box xMin] + $obs_x0 - $wide}]
+      set foot_x1 [expr {[$box xMin] + $obs_x1 + $wide}]
+    } else {
+      set foot_x0 [expr {[$box xMax] - $obs_x1 - $wide}]
+      set foot_x1 [expr {[$box xMax] - $obs_x0 + $wide}]
+    }
+    set bottom [expr {[$box yMin] + $obs_y0}]
+    set head [expr {[$box yMin] + $obs_y1}]
+    set feet [lmap y $rows {
+      if {($y < $bottom && $y + $half_wire4 > $bottom - $wide) || ($y > $head && $y - $half_wire4 < $head + $wide)} {
+        set y
+      } else continue
+    }]
+    if {[llength $feet] != 2} {
+      error "block_pin_free_edges: [$inst getName] has [llength $feet] M4 tracks within its obstruction's spacing above and below, not two"
+    }
+    foreach y $feet {
+      set foot [list $m4 $foot_x0 [expr {$y - $half_wire4}] $foot_x1 [expr {$y + $half_wire4}]]
+      if {$foot ni $closures} {
+        lappend closures $foot
+      }
+    }
   }
-  # The M5 wires and M4-M5 vias of signal nets already in a strip keep their place with 0.3 um
-  # on either side, and the rest of the strip is closed on M5. The nets to be routed again
-  # (a dict by name) lose their wires and keep no place.
+  # Wires and via pads of other nets already on the closed tracks keep their place, with 0.3 um
+  # on either side along the track (y on M5, x on M4).
   set busy {}
   set itr [odb::dbWirePathItr]
   set path [odb::dbWirePath]
   set path_shape [odb::dbWirePathShape]
   foreach net [$block getNets] {
     set wire [$net getWire]
-    if {$wire eq "NULL" || [$net getSigType] in {POWER GROUND} || ![llength $strips]
+    if {$wire eq "NULL" || [$net getSigType] in {POWER GROUND} || ![llength $closures]
         || [dict exists $rerouted [$net getName]]} {
       continue
     }
@@ -217,18 +305,24 @@ proc block_pin_free_edges {rerouted} {
         set shape [$path_shape cget -shape]
         if {[$shape isVia]} {
           set via [$shape getTechVia]
-          if {$via eq "NULL" || [[$via getTopLayer] getName] ne "M5"} {
+          if {$via eq "NULL"} {
             continue
           }
-        } elseif {[[$shape getTechLayer] getName] ne "M5"} {
-          continue
+          set shape_layers [list [$via getTopLayer] [$via getBottomLayer]]
+        } else {
+          set shape_layers [list [$shape getTechLayer]]
         }
         set box [$shape getBox]
         set index 0
-        foreach strip $strips {
-          lassign $strip x0 y0 x1 y1
-          if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
-            dict lappend busy $index [list [expr {[$box yMin] - $shortest}] [expr {[$box yMax] + $shortest}]]
+        foreach closure $closures {
+          lassign $closure layer x0 y0 x1 y1
+          if {$layer in $shape_layers
+              && [$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+            if {$layer eq $m5} {
+              dict lappend busy $index [list [expr {[$box yMin] - $shortest}] [expr {[$box yMax] + $shortest}]]
+            } else {
+              dict lappend busy $index [list [expr {[$box xMin] - $shortest}] [expr {[$box xMax] + $shortest}]]
+            }
           }
           incr index
         }
@@ -237,21 +331,29 @@ proc block_pin_free_edges {rerouted} {
   }
   set closed 0
   set index 0
-  foreach strip $strips {
-    lassign $strip x0 y0 x1 y1
+  foreach closure $closures {
+    lassign $closure layer x0 y0 x1 y1
     set intervals [expr {[dict exists $busy $index] ? [lsort -integer -index 0 [dict get $busy $index]] : {}}]
-    set below $y0
-    foreach interval [concat $intervals [list [list $y1 $y1]]] {
+    set vertical [expr {$layer eq $m5}]
+    set first [expr {$vertical ? $y0 : $x0}]
+    set last [expr {$vertical ? $y1 : $x1}]
+    set below $first
+    foreach interval [concat $intervals [list [list $last $last]]] {
       lassign $interval start end
-      if {min($start, $y1) - $below >= $shortest} {
-        odb::dbObstruction_create $block $m5 $x0 $below $x1 [expr {min($start, $y1)}]
+      set stop [expr {min($start, $last)}]
+      if {$stop - $below >= $shortest} {
+        if {$vertical} {
+          odb::dbObstruction_create $block $layer $x0 $below $x1 $stop
+        } else {
+          odb::dbObstruction_create $block $layer $below $y0 $stop $y1
+        }
         incr closed
       }
       set below [expr {max($below, $end)}]
     }
     incr index
   }
-  puts "closed $spans pin-free spans of the macros' pin edges on M3 and M4, and $closed spans of their edge strips on M5 beside [dict size $busy] strips' own M5 wires"
+  puts "closed $spans pin-free spans of the macros' pin edges on M3 and M4, and $closed spans of [llength $closures] M5 tracks at their obstructions' edges and M4 tracks along their feet and heads, beside [dict size $busy] tracks' own wires"
   return {}
 }
 
@@ -331,6 +433,21 @@ proc hold_buffers_at_loads {margin guard cell rounds} {
     }
   }
   puts "hold at the loads: $added buffers; [llength $left] endpoints under [format %.1f $margin] ps left: [lrange $left 0 9]"
+}
+
+# The pins on each signal net, by net name. The repair's pin swaps change these alone (six in the
+# lane's ECO of run R38), and its buffers those of the nets that they split.
+proc net_pins {} {
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {
+      list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+    }]]
+  }
+  return $pins
 }
 
 set ::clock_tree_built 1
@@ -452,7 +569,8 @@ puts "routed: $clock_slew_before clock nets with a pin over $clock_slew_limit ps
 set repaired 0
 if {!$capped && ($setup_before < 0 || $hold_before < $eco_hold_margin || $slew_before || $clock_slew_before
     || [dict size $marked_nets])} {
-  # keep every cell where it is
+  # keep every cell where it is, and note every net's pins
+  set pins_before [net_pins]
   set places {}
   foreach inst [$block getInsts] {
     dict set places [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
@@ -470,6 +588,21 @@ if {!$capped && ($setup_before < 0 || $hold_before < $eco_hold_margin || $slew_b
   # Repair slew and load first, with scan_en's case analysis lifted as in placement. Under it
   # repair leaves the constant net alone, and the mask's enable to its split clock gates kept
   # 0.58 ns of slew at ss on its routed wire (run R17).
+  # The incremental global route of the repair drops the detailed wires of every net that the
+  # repair touched, even of those that it put back as they were: in run R38 it dropped those of
+  # 50 nets whose cells and pins the repair left unchanged, among them _14993_ from the NAND2 of
+  # dbg_wdata[45] in the lo channel to its buffer in the hi mouth, whose new route took 106 um
+  # against 50 um and its path from +32.9 ps to -45.5 ps of setup at ss. So the detailed wires
+  # are set aside before the repair (whose timing reads the extracted wires) and put back
+  # after it on every net whose cells and pins are unchanged.
+  set kept_wires {}
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      $wire detach
+      lappend kept_wires [$net getName] $wire
+    }
+  }
   global_route -start_incremental
   unset_case_analysis $constant_ports
   repair_design
@@ -482,7 +615,9 @@ if {!$capped && ($setup_before < 0 || $hold_before < $eco_hold_margin || $slew_b
   # Repaired to the margin everywhere, the lane's route of run R36 took 660 hold buffers for
   # 664 endpoints, 57 of which missed hold at all (53 of them scan links), and the ECO's routes
   # stood at 1,593 markers in both channel mouths after nine iterations.
-  repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+  # The last gasp stays on: without it the lane's repair of run R38 stopped at -0.7 ps
+  # (u_load_merge.gen_entry[9].keep_entry[39]_reg/D), with it at +1.0 ps.
+  repair_timing -setup -setup_margin $setup_margin
   # Hold takes the smallest delay cell only, as the top's ECO does. With every HB cell free,
   # the lane's ECO of run R37 put in 160 hold buffers, all HB4xp67, among them hold10250 at
   # 202.5 ps at ss between dbg_wdata[62] and u_sram_a_odd_lo's wdata_in[62]: setup, which the
@@ -527,7 +662,7 @@ if {!$capped && ($setup_before < 0 || $hold_before < $eco_hold_margin || $slew_b
   }
   check_placement -verbose
 
-  # Drop the wires of every net with a new, moved or resized cell on it.
+  # Route again every net with a new, moved or resized cell on it
   set touched {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -543,18 +678,32 @@ if {!$capped && ($setup_before < 0 || $hold_before < $eco_hold_margin || $slew_b
       }
     }
   }
-  set touched [dict merge $touched $marked_nets [block_pin_free_edges $marked_nets]]
-  dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+  # and of every net whose pins changed
+  dict for {name pins} [net_pins] {
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+      dict set touched $name [$block findNet $name]
     }
   }
+  set touched [dict merge $touched $marked_nets]
   puts "repair changed $repaired cells, [dict size $touched] nets to route again"
 
-  # Route the touched nets globally. The rounds of detailed routing follow in processes of
-  # their own, as in the routing stage.
+  # Route the touched nets globally, and put back the wires of the others. The rounds of
+  # detailed routing follow in processes of their own, as in the routing stage.
   global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
+  set restored 0
+  foreach {name wire} $kept_wires {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [dict exists $touched $name]} {
+      odb::dbWire_destroy $wire
+    } elseif {[$net getWire] ne "NULL"} {
+      error "$name has a detailed wire after the incremental global route"
+    } else {
+      $wire attach $net
+      incr restored
+    }
+  }
+  puts "put back the detailed wires of $restored nets that the repair left alone"
+  block_pin_free_edges $marked_nets
   save_stage 6_0_eco
 }
 
