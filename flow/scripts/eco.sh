@@ -21,3 +21,17 @@ fi
 
 # time the result
 env ECO_STEP=report openroad -no_init -threads "$THREADS" -exit "$eco_script"
+
+# Setup that the routes lost is taken back by threshold swaps, which keep every wire
+# (ECO_STEP=threshold), and the result is timed again.
+wns=$(awk '$1 == "wns_ss_ps" {print $2}' "$build_dir/reports/eco_summary.txt")
+if [ -z "$wns" ]; then
+  echo "eco: no setup figure in $build_dir/reports/eco_summary.txt"
+  exit 1
+fi
+if awk -v w="$wns" 'BEGIN {exit !(w < 0)}'; then
+  echo "eco: routes end at $wns ps of setup at ss; swapping thresholds"
+  cp "$build_dir/reports/eco_summary.txt" "$build_dir/reports/eco_summary_routes.txt"
+  env ECO_STEP=threshold openroad -no_init -threads "$THREADS" -exit "$eco_script"
+  env ECO_STEP=report openroad -no_init -threads "$THREADS" -exit "$eco_script"
+fi

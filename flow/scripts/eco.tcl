@@ -451,7 +451,7 @@ proc net_pins {} {
 }
 
 set ::clock_tree_built 1
-if {$eco_step eq "report"} {
+if {$eco_step in {report threshold}} {
   open_stage $build_dir/6_1_eco.odb later
 } else {
   open_stage $build_dir/5_route.odb later
@@ -469,6 +469,77 @@ if {$eco_step eq "report"} {
   time_stage
   report_eco
   report_correlation eco
+  exit
+}
+# ECO_STEP=threshold swaps thresholds on the routed ECO database for the setup that its routes
+# lost. The repair times the nets that it changes on global routes, and detailed routing
+# lengthens them in the channel mouths: the lane's repair of run R38 left +1.0 ps of setup at
+# ss and its routes -20.9 ps (ld_slot[1] into load_entry[83], behind place3835, which the
+# repair had sized up and moved, and whose routed wires gave 40.5 and 51.3 ps). A cell and its
+# SLVT twin share their layout, so the swap keeps every wire; the step fails if any cell moved,
+# turned, or changed other than in its threshold. Another pass of repair and routes instead
+# (a trial of R38) moved kept wires in the hi mouth and lost more than it mended.
+if {$eco_step eq "threshold"} {
+  read_extracted $build_dir/6_1_eco.odb eco_after
+  time_stage
+  proc cell_form {inst} {
+    global lvt_suffix slvt_suffix
+    list {*}[$inst getLocation] [$inst getOrient] \
+      [string map [list $slvt_suffix $lvt_suffix] [[$inst getMaster] getName]]
+  }
+  set forms {}
+  set masters {}
+  foreach inst [$block getInsts] {
+    dict set forms [$inst getName] [cell_form $inst]
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  puts [format "routed ECO: setup at ss %.1f ps" [sta::worst_slack -max -scene ss]]
+  # The swaps report their nets to an incremental global route, which must be open, but that
+  # route never ends here, so no wire is dropped (without it the swap crashed in
+  # GlobalRouter::addDirtyNet).
+  global_route -start_incremental
+  # Cells on paths with less hold slack at ff than the guard keep their threshold: without the
+  # guard the swap took setup to +3.3 ps and hold to -18.4 ps at ff, ld_data[83] through the
+  # swapped AO21x1 _24405_ that both paths share into load_entry[83] (R38 trial).
+  set hold_kept {}
+  foreach path [find_timing_paths -path_delay min -scenes ff -slack_max 25 \
+                  -group_path_count 100000 -endpoint_path_count 5] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {![get_property $pin is_port]} {
+        set cell [get_cells -of_objects $pin]
+        dict set hold_kept [get_full_name $cell] $cell
+      }
+    }
+  }
+  puts "threshold step: [dict size $hold_kept] cells on paths under 25 ps of hold slack at ff keep their threshold"
+  set hold_kept [dict values $hold_kept]
+  set_dont_touch $hold_kept
+  allow_slvt
+  repair_timing -setup -setup_margin $setup_margin -sequence vt_swap
+  set_flow_dont_use
+  unset_dont_touch $hold_kept
+  set swapped 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $forms $name] || [dict get $forms $name] ne [cell_form $inst]} {
+      error "the threshold step changed $name beyond its threshold"
+    }
+    if {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+      incr swapped
+    }
+  }
+  if {[llength [$block getInsts]] != [dict size $forms]} {
+    error "the threshold step removed cells"
+  }
+  puts [format "threshold step: %d cells swapped, setup at ss %.1f ps on the routed wires" \
+    $swapped [sta::worst_slack -max -scene ss]]
+  set handle [open $report_dir/eco_threshold.txt w]
+  puts $handle $swapped
+  close $handle
+  if {$swapped} {
+    save_stage 6_1_eco
+  }
   exit
 }
 file delete -force $report_dir/eco_drc.rpt $build_dir/6_0_eco.odb
