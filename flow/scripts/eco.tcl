@@ -476,8 +476,8 @@ if {$eco_step eq "report"} {
 # lengthens them in the channel mouths: the lane's repair of run R38 left +1.0 ps of setup at
 # ss and its routes -20.9 ps (ld_slot[1] into load_entry[83], behind place3835, which the
 # repair had sized up and moved, and whose routed wires gave 40.5 and 51.3 ps). A cell and its
-# SLVT twin share their layout, so the swap keeps every wire; the step fails if any cell moved,
-# turned, or changed other than in its threshold. Another pass of repair and routes instead
+# SLVT twin share their layout, so the swapped cells keep their wires; the step fails if any
+# cell moved, turned, or changed other than in its threshold. Another pass of repair and routes instead
 # (a trial of R38) moved kept wires in the hi mouth and lost more than it mended.
 if {$eco_step eq "threshold"} {
   read_extracted $build_dir/6_1_eco.odb eco_after
@@ -494,13 +494,22 @@ if {$eco_step eq "threshold"} {
     dict set masters [$inst getName] [[$inst getMaster] getName]
   }
   puts [format "routed ECO: setup at ss %.1f ps" [sta::worst_slack -max -scene ss]]
-  # The swaps report their nets to an incremental global route, which must be open, but that
-  # route never ends here, so no wire is dropped (without it the swap crashed in
-  # GlobalRouter::addDirtyNet).
+  # The swap drops the detailed wires of the swapped cells' nets (54 nets open in sign-off's
+  # LVS on a trial of R38), so every wire is set aside first and put back after it. The swaps
+  # report their nets to an incremental global route, which must be open (without it the swap
+  # crashed in GlobalRouter::addDirtyNet), and which never ends here.
+  set kept_wires {}
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      $wire detach
+      lappend kept_wires [$net getName] $wire
+    }
+  }
   global_route -start_incremental
-  # Cells on paths with less hold slack at ff than the guard keep their threshold: without the
-  # guard the swap took setup to +3.3 ps and hold to -18.4 ps at ff, ld_data[83] through the
-  # swapped AO21x1 _24405_ that both paths share into load_entry[83] (R38 trial).
+  # Cells on paths with less hold slack at ff than the guard keep their threshold, since a swap
+  # speeds the short paths through the cell as well: the setup path of R38's lane into
+  # load_entry[83] shares its last gate, the AO21x1 _24405_, with ld_data[83]'s hold path.
   set hold_kept {}
   foreach path [find_timing_paths -path_delay min -scenes ff -slack_max 25 \
                   -group_path_count 100000 -endpoint_path_count 5] {
@@ -531,6 +540,13 @@ if {$eco_step eq "threshold"} {
   }
   if {[llength [$block getInsts]] != [dict size $forms]} {
     error "the threshold step removed cells"
+  }
+  foreach {name wire} $kept_wires {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] ne "NULL"} {
+      error "the threshold step changed the net $name"
+    }
+    $wire attach $net
   }
   puts [format "threshold step: %d cells swapped, setup at ss %.1f ps on the routed wires" \
     $swapped [sta::worst_slack -max -scene ss]]
