@@ -1,18 +1,20 @@
 name,figure,value
 vrf_lane,bench_cycles,1342
 vrf_lane,bench_ops_per_cycle,1
-vrf_lane,cell_area_um2,4579.58
+vrf_lane,bench_window_end_ns,1409.3
+vrf_lane,bench_window_start_ns,272.75
+vrf_lane,cell_area_um2,4666.78
 vrf_lane,core_area_um2,11617.3
 vrf_lane,die_area_um2,11656.1
 vrf_lane,excepted_endpoints,0
 vrf_lane,exceptions,2
-vrf_lane,hold_slack_ns,-0.018506
+vrf_lane,hold_slack_ns,-0.001715
 vrf_lane,period_ns,1.111
-vrf_lane,power_mw,98.8789
-vrf_lane,setup_slack_ns,-0.106564
+vrf_lane,power_mw,99.6265
+vrf_lane,setup_slack_ns,0.000621
 vrf_lane,synth_cells,18059
-vrf_lane,timed_endpoints,30496
-vrf_lane,wire_length_um,300948
+vrf_lane,timed_endpoints,30490
+vrf_lane,wire_length_um,312971
 vrf_mask,bench_cycles,1342
 vrf_mask,bench_ops_per_cycle,1
 vrf_mask,bench_window_end_ns,1409.3

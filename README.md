@@ -21,7 +21,7 @@ The mask partition **signs off**: `signoff run signoff/vrf_mask.toml` ends `SIGN
 its route and ECO of run R31 (commit `61b7681`), with every check passing, and again on run R34,
 where `make` rebuilt its tree, routes, ECO and final stages from the committed files of commit
 `24cb4a5` into the same netlist and layout (commit `323f1ec` records it), and again on run R37
-on the partitions' changed ECO (setup +24.6 ps, hold +2.8 ps). The lane and the top do not yet. The last complete pass of every level to GDS and `signoff run` is that of runs R16
+on the partitions' changed ECO (setup +24.6 ps, hold +2.8 ps), and again on run R38's ECO, which keeps its netlist and DEF. The lane and the top do not yet: the lane's sign-off of run R38 passes every layout check and setup, and leaves hold (-1.7 ps), IR drop and port-register skew open. The last complete pass of every level to GDS and `signoff run` is that of runs R16
 to R18, whose figures the table gives where no later run replaces them.
 
 Runs R19 to R29 took each class of miss apart and changed the flow at its cause: the mask's
@@ -60,14 +60,21 @@ and its obstruction, where every last marker since R27 has stood; the ECO now cl
 to routing where it holds no pin, takes only the smallest hold cell, keeps its hold buffers off
 paths short of setup and buffers the remaining hold misses at their own endpoints. The top,
 started on the lane's new pins with views from the lane's global route, routed in detail to
-0 markers in three rounds (R34: 36, 1, 1, 1). Every open item stands in
+0 markers in three rounds (R34: 36, 1, 1, 1). Run R38 found the cause of the lane's last markers
+in the M4-M5 vias whose M4 pad crosses or crowds a macro's M4 obstruction, and the cause of the
+ECO's timing losses in the repair's incremental global route, which dropped the detailed wires
+of nets that the repair had left as they were: the ECO now closes those via tracks and the M4
+tracks along the macros' feet and heads, keeps every untouched wire, and ends with threshold
+swaps on the routed wires, which change no wire. The lane's ECO routes end without markers, and
+on its final stage sign-off passes routing, LVS, DRC, the electrical checks and setup for the
+first time; hold (-1.7 ps on one scan link), IR drop and port-register skew stay open. Every open item stands in
 `signoff/pending` with its reason and best figure.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.111 ns, setup at SS with OCV | sign-off: mask +24.9 ps, met (R31); lane -25.6 ps without ECO repair (R27); top -89.9 ps on its worst register path (R18); the top at global route on R27's partition views +0.9 ps, TNS 0 (R32), routed -79.9 ps before its ECO (R34); mask again +24.9 ps under make (R34); lane at global route +0.8 ps, routed -73.0 ps before its ECO (R36); mask +24.6 ps again on the changed ECO (R37); lane routed -40.4 ps before its ECO (R37); top at global route on the lane's new pins -23.2 ps (R37) | R18, R27, R31, R32, R34, R36, R37, open |
+| Core clock | 1.111 ns, setup at SS with OCV | sign-off: mask +24.9 ps, met (R31); lane -25.6 ps without ECO repair (R27); top -89.9 ps on its worst register path (R18); the top at global route on R27's partition views +0.9 ps, TNS 0 (R32), routed -79.9 ps before its ECO (R34); mask again +24.9 ps under make (R34); lane at global route +0.8 ps, routed -73.0 ps before its ECO (R36); mask +24.6 ps again on the changed ECO (R37); lane routed -40.4 ps before its ECO (R37); top at global route on the lane's new pins -23.2 ps (R37); lane sign-off after its ECO +0.6 ps, met, mask +24.6 ps again (R38) | R18, R27, R31, R32, R34, R36, R37, R38, open |
 | Throughput | one operation a cycle | `ops_per_cycle` 1.000, at D = 3, 4, 5 and 6 | R02, R03, R12 |
 | Operand latency | at the south edge by C4 | C4, checked on every bundle by the testbench | R02 |
 | Result to dependent | next cycle, merged | merge-now path, checked at every bypass distance | R02 |
@@ -80,10 +87,10 @@ started on the lane's new pins with views from the lane's global route, routed i
 | Line and branch coverage | 90%, in CI | 100% and 100% at every level, run by `make ci` | R02, R12, R28, R33 |
 | Mutants caught | 85% and 70% (control) | top 100% and 100% (29 of 30 and 19 of 20 in a second draw), lane 93%, mask 100% and 95% | R12, R28, R30, R33 |
 | Resets | each alone and both at their minimum length, in every cycle of a transfer between the clocks | `reset_cross` from random and all-ones starts, `resets` from a random start with requests around each reset in traffic and transfers in the first cycle of `rst_n`, four-state check through each reset | R26, R33 |
-| Hold | SS and FF, 8 ps uncertainty | sign-off: mask +5.1 ps at ff, met (R31); lane -12.5 ps at ff without ECO repair (R27), top -16.7 ps at ff and -11.6 ps at ss (R18); the top at global route +0.6 ps at ff (R32), routed -13.7 ps before its ECO (R34); lane at global route 0.0 ps, routed -6.6 ps at ff before its ECO (R36); mask +2.8 ps at ff (R37); lane routed -23.3 ps at ff before its ECO (R37) | R18, R27, R31, R32, R34, R36, R37, open |
+| Hold | SS and FF, 8 ps uncertainty | sign-off: mask +5.1 ps at ff, met (R31); lane -12.5 ps at ff without ECO repair (R27), top -16.7 ps at ff and -11.6 ps at ss (R18); the top at global route +0.6 ps at ff (R32), routed -13.7 ps before its ECO (R34); lane at global route 0.0 ps, routed -6.6 ps at ff before its ECO (R36); mask +2.8 ps at ff (R37); lane routed -23.3 ps at ff before its ECO (R37); lane sign-off after its ECO -1.7 ps at ff on a scan link, mask +2.8 ps (R38) | R18, R27, R31, R32, R34, R36, R37, R38, open |
 | Clock-pin slew | 60 ps at typical | sign-off at tt: mask 44.7 ps, and 51.9 ps on every tree pin in the own check, met (R31); lane passes (R16); top 82.5 ps on 7 pins of the debug clock (R18), tree slew 75.6 ps at ss on the global routes (R32), 36.3 ps on the routed top and port registers within 42.6 ps of 55.6 ps (R34 trial, R27's lane) | R16, R18, R31, R32, R34, open |
-| Static IR drop | 2% per rail (0.4% a partition, 1.6% top) | mask 0.16% on VDD and 0.19% on VSS (R31); lane 0.78% and 0.60% (R16), 0.33% and 0.32% with R31's grid and tree on R16's layout, not yet on a route of its own; top 3.15% and 3.17% from the bump sites (R18), 0.82% and 0.70% with R22's grid on R18's layout, stack 1.60% and 1.30%; sign-off on the top routed with R22's grid (R34 trial, R27's lane) 0.95% and 0.63% | R16 to R18, R22, R31, R34, open |
-| Routing, DRC, LVS | clean | mask: no router violation, routing, LVS and DRC pass in sign-off (R31, R34, R37); lane: R34's route kept 212 markers at the hi channel's mouth after two rounds and did not converge; R36's (chains stitched after the tree) went 320, 19, 5, 4 and 4 over five rounds, the last four left to its ECO; R37's went 176, 11, 2, 2, 2 and 2, the last two at the macros' pin edges; top on R27's partition views: 1 marker after four rounds (R34); top on the lane's new pins 21, 6, 0 (R37); lane 1 router violation and no short, but two supply opens from dropped stacks (R27); top: no router violation, LVS passes (R18); DRC in the sampled windows: top 800, all inside the lanes' register-file macro columns (R18), the lane grid's via pads, legal alone since R22 | R18, R22, R27, R31, R34, R37, open |
+| Static IR drop | 2% per rail (0.4% a partition, 1.6% top) | mask 0.16% on VDD and 0.19% on VSS (R31); lane 0.78% and 0.60% (R16), 0.33% and 0.32% with R31's grid and tree on R16's layout, not yet on a route of its own; top 3.15% and 3.17% from the bump sites (R18), 0.82% and 0.70% with R22's grid on R18's layout, stack 1.60% and 1.30%; sign-off on the top routed with R22's grid (R34 trial, R27's lane) 0.95% and 0.63%; lane sign-off on its own route with R31's grid 0.544% and 0.551% (R38) | R16 to R18, R22, R31, R34, R38, open |
+| Routing, DRC, LVS | clean | mask: no router violation, routing, LVS and DRC pass in sign-off (R31, R34, R37); lane: R34's route kept 212 markers at the hi channel's mouth after two rounds and did not converge; R36's (chains stitched after the tree) went 320, 19, 5, 4 and 4 over five rounds, the last four left to its ECO; R37's went 176, 11, 2, 2, 2 and 2, the last two at the macros' pin edges; its ECO's routes 2 and 0, and routing, LVS and DRC pass in the lane's sign-off (R38); top on R27's partition views: 1 marker after four rounds (R34); top on the lane's new pins 21, 6, 0 (R37); lane 1 router violation and no short, but two supply opens from dropped stacks (R27); top: no router violation, LVS passes (R18); DRC in the sampled windows: top 800, all inside the lanes' register-file macro columns (R18), the lane grid's via pads, legal alone since R22 | R18, R22, R27, R31, R34, R37, R38, open |
 | Flat timing | SS and FF, every mode | func setup -193.1 ps at ss, from `ld_slot_q[1]` into lane 3's macro read address, a path that the RTL change of R23 removes; hold -11.6 ps at ss, -18.0 ps at ff; shift: setup met, hold as func; six SPEF files read, every driver annotated; the partitions' views agree with it within 3.0 ps of setup (R25) | R18, R23, R25, open |
 
 The run records are in `runs/`, and the table of runs in `runs/index.rst`. Figures that rest on
