@@ -105,6 +105,47 @@ def kept(builder, pdn_path):
     print(f"supply vias put back: {len(missing)} ({dict(counts)})")
 
 
+def rule(builder, pdn_path, limit):
+    """Put back only what a stack drop that keeps every rail end within limit um of a stack, and
+    every macro stripe via, would have kept."""
+    built = supply_vias(open_db(pdn_path).getChip().getBlock())
+    final = supply_vias(builder.block)
+    missing = set(built) - set(final)
+    reach = builder.dbu(limit)
+    restored = set()
+    for name in ("VDD", "VSS"):
+        stacks = collections.defaultdict(set)
+        dropped = collections.defaultdict(set)
+        for net, master, x, y in final:
+            if net == name and master == STACK[0]:
+                stacks[y].add(x)
+        for net, master, x, y in missing:
+            if net == name and master == STACK[0]:
+                dropped[y].add(x)
+        for x0, x1, y in rails(builder.block, name):
+            while True:
+                on_rail = sorted(x for x in stacks[y] if x0 <= x <= x1)
+                spare = sorted(x for x in dropped[y] if x0 <= x <= x1)
+                if not spare:
+                    break
+                if not on_rail or on_rail[0] - x0 > reach:
+                    pick = spare[0]
+                elif x1 - on_rail[-1] > reach:
+                    pick = spare[-1]
+                else:
+                    break
+                stacks[y].add(pick)
+                dropped[y].discard(pick)
+                restored.add((name, pick, y))
+    count = 0
+    for name, master, x, y in sorted(missing):
+        if (name, x, y) in restored or master == "macro_stripe_v45":
+            builder.via(name, master, x, y)
+            count += 1
+    print(f"supply vias put back by the rule: {count} of {len(missing)} "
+          f"({len(restored)} rail stacks)")
+
+
 def pair(builder, y0, y1):
     """A VSS and VDD strap at the hi channel's west rail ends, 0.6 um apart as the grid's pairs."""
     edge = 44.892
@@ -251,9 +292,9 @@ def supply_shapes(block):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("db", help="final database (read only)")
-    parser.add_argument("variant", choices=("kept", "pair", "channels"))
+    parser.add_argument("variant", choices=("kept", "rule", "pair", "channels"))
     parser.add_argument("out", help="database to write")
-    parser.add_argument("--pdn", help="the grid stage's database, for kept")
+    parser.add_argument("--pdn", help="the grid stage's database, for kept and rule")
     args = parser.parse_args()
 
     db = open_db(args.db)
@@ -261,6 +302,8 @@ def main():
     before = supply_shapes(builder.block)
     if args.variant == "kept":
         kept(builder, args.pdn)
+    elif args.variant == "rule":
+        rule(builder, args.pdn, STRAP_PITCH)
     elif args.variant == "pair":
         pair(builder, 72.09, 80.73)
     else:
