@@ -182,6 +182,31 @@ in front of copy a's pin edge, 1.3 um from the macro, and keeps the mouth at 1.5
 dropped stacks. C meets the share as well, but takes 54 of the mouth's M5 tracks and overlaps
 the wires of 1,353 nets, which the lane's routing cannot spare.
 
+Stacks put back after the routes
+--------------------------------
+
+A step after the ECO that puts the dropped stacks back where the routed wires leave room was
+tried as well, on the lane's ECO database of R38 (``restore_stacks.py``, which puts a stack back
+whole when every shape of its three vias clears every signal shape on its layer). It cannot
+mend the mouth::
+
+   restore_stacks: vrf_lane has 27635 of the grid's 27713 supply vias, 78 missing
+   restore_stacks: VDD stack at (48.672, 74.520) stays out, a signal wire is within its clearance
+   restore_stacks: put back 9 of 32 stacks, 23 kept out by signal wires
+
+================== ============== ==============================
+Clearance          Stacks back    Rail stacks of the mouth back
+================== ============== ==============================
+0.072 um (metal)   9 of 32        0 of 23
+0.036 um           9 of 32        0 of 23
+none (overlap)     26 of 32       17 of 23
+================== ============== ==============================
+
+The nine are the stripe vias of the two macros. Every one of the mouth's rail stacks has a wire
+of the later rounds on a track next to it (within one 36 nm pitch of M3 or M4), and six lie under
+one. The stacks can go back only with those nets routed again, so the change belongs in the
+routing stage's stack drop (A), not after it. The step is not in the flow.
+
 Running the probes
 ------------------
 
