@@ -65,8 +65,22 @@ proc report_eco {} {
   close $summary
 }
 
+# every net's pins, by cell and pin name
+proc net_pins {} {
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {
+      list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+    }]]
+  }
+  return $pins
+}
+
 set ::clock_tree_built 1
-if {$eco_step eq "report"} {
+if {$eco_step in {report threshold}} {
   open_stage $build_dir/6_1_eco.odb later
 } else {
   open_stage $build_dir/5_route.odb later
@@ -83,6 +97,93 @@ if {$eco_step eq "report"} {
   read_extracted $build_dir/6_1_eco.odb eco_after
   time_stage
   report_eco
+  exit
+}
+# ECO_STEP=threshold swaps thresholds on the routed ECO database for the setup that its routes
+# left, as the partitions' ECO does (flow/scripts/eco.tcl): a cell and its SLVT twin share
+# their layout, so the swapped cells keep their wires, and the step fails if any cell moved,
+# turned, or changed other than in its threshold. The top's step skips the repair's last gasp,
+# which on a trial on the routed top (before its ECO) sized two cells up and swapped the pins of
+# two, and the step stopped on place4514.
+if {$eco_step eq "threshold"} {
+  read_extracted $build_dir/6_1_eco.odb eco_after
+  time_stage
+  proc cell_form {inst} {
+    global lvt_suffix slvt_suffix
+    list {*}[$inst getLocation] [$inst getOrient] \
+      [string map [list $slvt_suffix $lvt_suffix] [[$inst getMaster] getName]]
+  }
+  set forms {}
+  set masters {}
+  foreach inst [$block getInsts] {
+    dict set forms [$inst getName] [cell_form $inst]
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  set pins_before [net_pins]
+  puts [format "routed ECO: setup at ss %.1f ps" [sta::worst_slack -max -scene ss]]
+  # A swap drops the detailed wires of the swapped cell's nets, so every wire is set aside
+  # first and put back after it. The swaps report their nets to an incremental global route,
+  # which must be open, and which never ends here.
+  set kept_wires {}
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      $wire detach
+      lappend kept_wires [$net getName] $wire
+    }
+  }
+  global_route -start_incremental
+  # Cells on paths with less hold slack at ff than the guard keep their threshold, since a swap
+  # speeds the short paths through the cell as well.
+  set hold_kept {}
+  foreach path [find_timing_paths -path_delay min -scenes ff -slack_max 25 \
+                  -group_path_count 100000 -endpoint_path_count 5] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {![get_property $pin is_port]} {
+        set cell [get_cells -of_objects $pin]
+        dict set hold_kept [get_full_name $cell] $cell
+      }
+    }
+  }
+  puts "threshold step: [dict size $hold_kept] cells on paths under 25 ps of hold slack at ff keep their threshold"
+  set hold_kept [dict values $hold_kept]
+  set_dont_touch $hold_kept
+  allow_slvt
+  repair_timing -setup -setup_margin $setup_margin -sequence vt_swap -skip_last_gasp
+  set_flow_dont_use
+  unset_dont_touch $hold_kept
+  set swapped 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $forms $name] || [dict get $forms $name] ne [cell_form $inst]} {
+      error "the threshold step changed $name beyond its threshold"
+    }
+    if {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+      incr swapped
+    }
+  }
+  if {[llength [$block getInsts]] != [dict size $forms]} {
+    error "the threshold step removed cells"
+  }
+  if {[net_pins] ne $pins_before} {
+    error "the threshold step changed the pins of a net"
+  }
+  foreach {name wire} $kept_wires {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] ne "NULL"} {
+      error "the threshold step changed the net $name"
+    }
+    $wire attach $net
+  }
+  puts [format "threshold step: %d cells swapped, setup at ss %.1f ps on the routed wires" \
+    $swapped [sta::worst_slack -max -scene ss]]
+  set handle [open $report_dir/eco_threshold.txt w]
+  puts $handle $swapped
+  close $handle
+  if {$swapped} {
+    save_stage 6_1_eco
+  }
   exit
 }
 file delete -force $report_dir/eco_drc.rpt $build_dir/6_0_eco.odb
@@ -176,7 +277,22 @@ if {!$capped && ($setup_before < 0 || $hold_before < $eco_hold_margin || $slew_b
     dict set places [$inst getName] [cell_place $inst]
     dict set masters [$inst getName] [[$inst getMaster] getName]
   }
+  set pins_before [net_pins]
 
+  # The incremental global route drops the detailed wires of every net that the repair
+  # touched, also of those that it put back as they were, and a threshold swap drops the wires
+  # of the swapped cell's nets (run R38's lane: 50 nets rerouted that the repair left alone, one
+  # of them from 50 um to 106 um). So every detailed wire is set aside before the repair, whose
+  # timing reads the extracted wires, and put back after it on every net whose cells and pins
+  # are unchanged, as the partitions' ECO does.
+  set kept_wires {}
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      $wire detach
+      lappend kept_wires [$net getName] $wire
+    }
+  }
   global_route -start_incremental
 
   # Repair slew and load, scan_en's net too, with a margin for the wires that the repair's
@@ -276,19 +392,33 @@ if {!$capped && ($setup_before < 0 || $hold_before < $eco_hold_margin || $slew_b
   # and scan-enable nets: 4,190 nets for 113 changed cells, and the router still stood at 821
   # markers after 9 iterations (run R18). Pins without an access point now lose their nets'
   # wires when the router names them, as in the routing rounds.
-  set touched [dict merge $touched $marked_nets]
-  dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+  # and every net whose pins changed, as a pin swap changes them
+  dict for {name pins} [net_pins] {
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+      dict set touched $name [$block findNet $name]
     }
   }
+  set touched [dict merge $touched $marked_nets]
   puts "repair changed $repaired cells on [dict size $touched] nets and swapped the threshold of $swapped"
 
-  # Route the touched nets globally. The rounds of detailed routing follow in processes of
-  # their own, as in the routing stage, where pins without an access point lose their nets'
-  # wires and the supply stacks beside the markers are dropped.
+  # Route the touched nets globally, and put back the wires of the others. The rounds of
+  # detailed routing follow in processes of their own, as in the routing stage, where pins
+  # without an access point lose their nets' wires and the supply stacks beside the markers
+  # are dropped.
   global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
+  set restored 0
+  foreach {name wire} $kept_wires {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [dict exists $touched $name]} {
+      odb::dbWire_destroy $wire
+    } elseif {[$net getWire] ne "NULL"} {
+      error "$name has a detailed wire after the incremental global route"
+    } else {
+      $wire attach $net
+      incr restored
+    }
+  }
+  puts "put back the detailed wires of $restored nets that the repair left alone"
   save_stage 6_0_eco
 }
 
