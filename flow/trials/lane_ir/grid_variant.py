@@ -163,8 +163,8 @@ def channels(builder, spans, y0, y1):
                     builder.strap(name, center, y0, y1)
 
 
-def signal_shapes(block):
-    """Every routed signal shape as (net, layer, x0, y0, x1, y1)."""
+def signal_shapes(block, cuts=False):
+    """Every routed signal shape as (net, layer, x0, y0, x1, y1), cut shapes too if asked."""
     shapes = []
     path = odb.dbWirePath()
     item = odb.dbWirePathShape()
@@ -185,7 +185,7 @@ def signal_shapes(block):
                     boxes = [(shape.getTechLayer(), shape.xMin(), shape.yMin(), shape.xMax(),
                               shape.yMax())]
                 for layer, x0, y0, x1, y1 in boxes:
-                    if layer.getType() == "ROUTING":
+                    if layer.getType() == "ROUTING" or (cuts and layer.getType() == "CUT"):
                         shapes.append((net.getName(), layer.getName(), x0, y0, x1, y1))
     return shapes
 

@@ -1,9 +1,13 @@
 """Supply stacks put back on a routed copy"""
 
 import collections
+import os
 import sys
 
 import odb
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from grid_variant import signal_shapes  # noqa: E402
 
 # Clearance of a via's shapes to every signal shape, on its own layer. Twice ASAP7's M2 to M4
 # pitch on metal and three cut widths on cuts, so that no spacing or end-of-line rule of the
@@ -38,37 +42,12 @@ def supply_vias(block):
     return vias
 
 
-def signal_shapes(block):
-    shapes = collections.defaultdict(list)
-    path = odb.dbWirePath()
-    item = odb.dbWirePathShape()
-    for net in block.getNets():
-        if net.getSigType() in ("POWER", "GROUND") or net.getWire() is None:
-            continue
-        walker = odb.dbWirePathItr()
-        walker.begin(net.getWire())
-        while walker.getNextPath(path):
-            while walker.getNextShape(item):
-                shape = item.shape
-                if shape.isVia():
-                    via = shape.getTechVia() or shape.getVia()
-                    x, y = shape.getViaXY()
-                    for box in via.getBoxes():
-                        shapes[box.getTechLayer().getName()].append(
-                            (x + box.xMin(), y + box.yMin(), x + box.xMax(), y + box.yMax()))
-                else:
-                    shapes[shape.getTechLayer().getName()].append(
-                        (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()))
-    return shapes
-
-
 def binned(shapes):
     bins = collections.defaultdict(list)
-    for layer, boxes in shapes.items():
-        for box in boxes:
-            for bin_x in range(box[0] // BIN_DBU, box[2] // BIN_DBU + 1):
-                for bin_y in range(box[1] // BIN_DBU, box[3] // BIN_DBU + 1):
-                    bins[(layer, bin_x, bin_y)].append(box)
+    for _, layer, *box in shapes:
+        for bin_x in range(box[0] // BIN_DBU, box[2] // BIN_DBU + 1):
+            for bin_y in range(box[1] // BIN_DBU, box[3] // BIN_DBU + 1):
+                bins[(layer, bin_x, bin_y)].append(tuple(box))
     return bins
 
 
@@ -108,7 +87,7 @@ def main():
     units = block.getDbUnitsPerMicron()
     metal = round(metal_um * units)
     cut = round(cut_um * units)
-    bins = binned(signal_shapes(block))
+    bins = binned(signal_shapes(block, cuts=True))
     tech = database.getTech()
     restored = 0
     kept_out = 0
