@@ -7,8 +7,9 @@ the block in the core. It gives the outline, the pins, the clocks, resets, power
 you must provide around the block, and the views that you take from it. The behaviour at the
 ports is in :doc:`interface`, and the floorplan inside the block in :doc:`floorplan`.
 
-The block is not signed off yet. Every figure below names the run that made it, and the figures
-of runs R16 to R18 and R25 will be replaced by those of the release run. Figures that rest on the
+The block is not signed off yet. Every figure below names the run that made it. The partitions'
+figures are those of their final stages (run R38), and the top's still those of runs R18 and
+R25, since the top has no final stage on the final partitions yet. Figures that rest on the
 register-file macro's typical-only timing and power view are estimates, and are marked so.
 
 Outline and orientation
@@ -165,15 +166,17 @@ Power on the sustained workload at the typical corner, from each level's sign-of
 =================== ================= ==================== ===========================
 Level               Power             Of which macros      Static drop VDD / VSS
 =================== ================= ==================== ===========================
-``vrf_lane``, each  98.9 mW (R16)     89.8 mW (estimate)   0.78% / 0.60% (R16)
-``vrf_mask``        6.5 mW (R31)      \-                   0.16% / 0.19% (R31)
+``vrf_lane``, each  99.6 mW (R38)     89.8 mW (estimate)   0.544% / 0.551% (R38)
+``vrf_mask``        7.1 mW (R38)      \-                   0.20% at most (R38)
 ``vrf_top`` own     8.7 mW (R18)      \-                   3.15% / 3.17% (R18)
 Block               409.9 mW (R18)    359.1 mW (estimate)  \-
 =================== ================= ==================== ===========================
 
 The whole current flows in VDD and returns in VSS. The macros' power comes from their typical-only
-view, so the block's power and every drop figure are estimates. The top's drop and the lane's are
-over their shares (1.6% and 0.4%), which is open.
+view, so the block's power and every drop figure are estimates. The lane's drop is over its 0.4%
+share, because detailed routing dropped supply stacks in its hi channel's mouth (run R40); with
+them in place the lane reads 0.329% and 0.321%. The top's own drop on the routed top of run R34
+(with run R27's lanes) was 0.95% and 0.63% against its 1.6%.
 
 Test
 ----
@@ -189,8 +192,8 @@ Chains        Level                 Clock       Length (flip-flops)
 ============= ===================== =========== =========================================
 0 to 9        ``vrf_top``           ``clk``     190 to 191 (R18)
 10            ``vrf_top``           ``dbg_clk`` 146 (R18)
-11 to 138     ``vrf_lane``, 32 each ``clk``     216 to 217 (R16)
-139 to 166    ``vrf_mask``          ``clk``     181 to 182 (R17)
+11 to 138     ``vrf_lane``, 32 each ``clk``     216 to 217 (R39, final stage of R38)
+139 to 166    ``vrf_mask``          ``clk``     181 to 182 (R39, final stage of R38)
 ============= ===================== =========== =========================================
 
 The 34,805 scan flops of the assembled routed netlists shift a pattern through all 167 chains in
@@ -244,15 +247,17 @@ The register-file macro has no layout in the PDK, so its 48 instances stay empty
 The extraction rules of the platform have one corner, so the three SPEF files of a level hold the
 same values.
 
-The views of runs R25 and R31 were written from these databases. They are not the release views.
+The views were last written from these databases. They are not release views, because the
+block is not signed off and the top has no final stage on the final partitions.
 
-========== ============================== ============================ ==================
-Level      Database                       Parasitics                   Constraints
-========== ============================== ============================ ==================
-vrf_lane   routed and filled, run R16     sign-off extraction (R16)    ``vrf_lane.views.sdc``
-vrf_mask   signed off, run R31            sign-off extraction (R31)    ``vrf_mask.views.sdc``
-vrf_top    routed and filled, run R18     sign-off extraction (R18)    ``vrf_top.views.sdc``
-========== ============================== ============================ ==================
+========== ================================== ============================ ==================
+Level      Database                           Parasitics                   Constraints
+========== ================================== ============================ ==================
+vrf_lane   final stage, run R38 (R39 views)   sign-off extraction (R38)    ``vrf_lane.views.sdc``
+vrf_mask   final stage, signed off, run R38   sign-off extraction (R38)    ``vrf_mask.views.sdc``
+           (R39 views)
+vrf_top    routed and filled, run R18         sign-off extraction (R18)    ``vrf_top.views.sdc``
+========== ================================== ============================ ==================
 
 Each timing view is written in a session of one corner, from constraints without a driving cell
 or case analysis, so that one view serves both modes. The timer's model sets every timing derate
