@@ -54,9 +54,9 @@ listed in `signoff/pending` with their best figure and cause:
 
 | Item | Best figure | Cause and next step |
 |---|---|---|
-| `vrf_lane:slack` | hold -1.7 ps at ff, 3 endpoints (R38) | the ECO's routes take 1.7 ps from one scan link that the repair left at 0 on its estimate; a hold step on the routed ECO database |
+| `vrf_lane:slack` | hold -1.7 ps at ff, 3 endpoints (R38) | the ECO's routes take 1.7 ps from three scan links that the repair left at 0 on its estimate; a hold step on the routed ECO database mends them but its routes move 74 untouched wires (R42 trial) |
 | `vrf_lane:clocks` | 73.5 ps against 55.6 ps, 12 port registers (R38) | port registers on the channel mouths' leaves; build their leaves to the bound |
-| `vrf_lane:ir` | 0.544% and 0.551% against 0.4% (R38) | supply stacks dropped by detailed routing in the hi mouth (R40); keep a stack that a rail end needs (R41 trial) and route again |
+| `vrf_lane:ir` | 0.544% and 0.551% against 0.4% (R38) | supply stacks dropped by detailed routing in the hi mouth (R40); keeping the stack that a rail end needs leaves no rail end beyond the strap pitch and reads 0.33% in the probe (R41 trial, route at 5 markers, not through its ECO) |
 | `clock_slew` (own check) | lane 144.4 ps at tt on tree pins (R38) | ICGx1-driven clock nets that the ECO does not size |
 | `vrf_top:slack`, `:electrical`, `:levels` | top ECO -20.7 ps setup after repair, 253 slew pins before it (R39) | the ECO's routes stop at 50 to 58 markers in the north strip above the mask; hold at the strip's port registers by clock arrival rather than buffers; the scan outputs' functional bound |
 | `flat_timing`, `view_agreement`, `ir_shares` | R18, R25, R34 figures | need the top's final stage on the final partitions |
@@ -108,6 +108,6 @@ the level's own (run R14 did so).
 | `rtl/` | SystemVerilog, one module per file |
 | `model/` | reference model and the generator of the test vectors |
 | `tb/`, `tests/` | testbench, macro model, four-state check, model tests, vectors |
-| `flow/` | synthesis, constraints by level and mode, floorplan plan, OpenROAD stages and settings |
+| `flow/` | synthesis, constraints by level and mode, floorplan plan, OpenROAD stages and settings; `flow/trials/` holds probes and patches that ran outside the flow, each named in its run record |
 | `signoff/` | sign-off configurations, locked limits, open items |
 | `runs/` | table of runs, run records and layout pictures |
