@@ -79,6 +79,19 @@ proc net_pins {} {
   return $pins
 }
 
+# Detach every signal net's detailed wire and return the wires by net name.
+proc set_wires_aside {} {
+  set kept {}
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      $wire detach
+      lappend kept [$net getName] $wire
+    }
+  }
+  return $kept
+}
+
 set ::clock_tree_built 1
 if {$eco_step in {report threshold}} {
   open_stage $build_dir/6_1_eco.odb later
@@ -124,14 +137,7 @@ if {$eco_step eq "threshold"} {
   # A swap drops the detailed wires of the swapped cell's nets, so every wire is set aside
   # first and put back after it. The swaps report their nets to an incremental global route,
   # which must be open, and which never ends here.
-  set kept_wires {}
-  foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {$wire ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      $wire detach
-      lappend kept_wires [$net getName] $wire
-    }
-  }
+  set kept_wires [set_wires_aside]
   global_route -start_incremental
   # Cells on paths with less hold slack at ff than the guard keep their threshold, since a swap
   # speeds the short paths through the cell as well.
@@ -285,14 +291,7 @@ if {!$capped && ($setup_before < 0 || $hold_before < $eco_hold_margin || $slew_b
   # of them from 50 um to 106 um). So every detailed wire is set aside before the repair, whose
   # timing reads the extracted wires, and put back after it on every net whose cells and pins
   # are unchanged, as the partitions' ECO does.
-  set kept_wires {}
-  foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {$wire ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      $wire detach
-      lappend kept_wires [$net getName] $wire
-    }
-  }
+  set kept_wires [set_wires_aside]
   global_route -start_incremental
 
   # Repair slew and load, scan_en's net too, with a margin for the wires that the repair's
