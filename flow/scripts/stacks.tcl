@@ -4,8 +4,12 @@
 # with the metal patches on their way up. Dropped via by via, they left 18 patches on M5 and M6
 # without a connection (PSM-0038 in sign-off, run R18). Only the last few markers get this: at
 # the start of the lane's second round it dropped 613 vias beside 382 markers and cut 1,006
-# cell pins off the grid (run R27). A stack that is the last one of its rail stays.
-proc drop_stacks_near_markers {report margin {most 20}} {
+# cell pins off the grid (run R27). A stack that is the last one of its rail stays, and so does
+# one whose loss leaves an end of its rail more than reach um from the nearest stack of its net
+# on that rail. Without that rule the hi channel's mouth lost the two stacks nearest the open
+# end of nine rails, which then fed their cells over 11.1 um of rail (run R40). The macros'
+# stripe vias are never dropped.
+proc drop_stacks_near_markers {report margin {most 20} {reach 3.888}} {
   set handle [open $report]
   set markers [regexp -all -inline {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} [read $handle]]
   close $handle
@@ -22,6 +26,8 @@ proc drop_stacks_near_markers {report margin {most 20}} {
   set vias {}
   set patches {}
   set rails {}
+  set feeds {}
+  set stripe_vias 0
   foreach supply {VDD VSS} {
     foreach swire [[[ord::get_db_block] findNet $supply] getSWires] {
       foreach box [$swire getWires] {
@@ -42,27 +48,44 @@ proc drop_stacks_near_markers {report margin {most 20}} {
           continue
         }
         set center [list [expr {[$box xMin] + [$box xMax]}] [expr {[$box yMin] + [$box yMax]}] $supply]
-        dict lappend vias $center $box
+        set near_marker 0
         foreach area $areas {
           lassign $area x0 y0 x1 y1
           if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
-            dict set stacks $center 1
+            set near_marker 1
             break
           }
+        }
+        if {[$via getName] eq "macro_stripe_v45"} {
+          incr stripe_vias $near_marker
+          continue
+        }
+        dict lappend vias $center $box
+        if {[[$via getBottomLayer] getName] eq "M2"} {
+          dict set feeds $center 1
+        }
+        if {$near_marker} {
+          dict set stacks $center 1
         }
       }
     }
   }
 
-  # keep the last stack of every rail
+  # keep the last stack of every rail, and the stack nearest each end of a rail that would
+  # otherwise be fed from further than reach
+  set reach [ord::microns_to_dbu $reach]
+  set end_kept 0
   foreach rail $rails {
     lassign $rail supply x0 y0 x1 y1
     set on_rail {}
-    foreach center [dict keys $vias] {
+    foreach center [dict keys $feeds] {
       lassign $center x y net
       if {$net eq $supply && 2 * $x0 <= $x && $x <= 2 * $x1 && 2 * $y0 <= $y && $y <= 2 * $y1} {
         lappend on_rail $center
       }
+    }
+    if {![llength $on_rail]} {
+      continue
     }
     set kept 0
     foreach center $on_rail {
@@ -70,8 +93,26 @@ proc drop_stacks_near_markers {report margin {most 20}} {
         incr kept
       }
     }
-    if {[llength $on_rail] && !$kept} {
+    if {!$kept} {
       dict unset stacks [lindex $on_rail 0]
+    }
+    foreach {end order} [list $x0 -increasing $x1 -decreasing] {
+      set ordered [lsort -integer -index 0 $order $on_rail]
+      set nearest [lindex $ordered 0]
+      if {![dict exists $stacks $nearest]} {
+        continue
+      }
+      set span ""
+      foreach center $ordered {
+        if {![dict exists $stacks $center]} {
+          set span [expr {abs([lindex $center 0] - 2 * $end)}]
+          break
+        }
+      }
+      if {$span eq "" || $span > 2 * $reach} {
+        dict unset stacks $nearest
+        incr end_kept
+      }
     }
   }
 
@@ -93,4 +134,5 @@ proc drop_stacks_near_markers {report margin {most 20}} {
     }
   }
   puts "dropped $dropped supply vias and patches beside [expr {[llength $markers] / 5}] markers"
+  puts "kept $end_kept stacks at rail ends and $stripe_vias macro stripe vias beside the markers"
 }
