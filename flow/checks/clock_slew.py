@@ -5,6 +5,7 @@ import argparse
 import collections
 import concurrent.futures
 import os
+import re
 
 import common
 
@@ -69,20 +70,47 @@ def main(check):
         print(f"  reading {path}", flush=True)
         slews.update(read_table(path))
 
-    # report each corner and judge the typical one
-    limit = targets["max_ps"]
+    # judge every corner and mode against its SDC's clock-path limit, and tt also against the
+    # specification's figure
+    limits = {}
     judged = 0
     for (level, mode, corner), pins in sorted(slews.items()):
+        if (level, mode) not in limits:
+            limits[(level, mode)] = sdc_clock_limit(level, mode)
+        limit = limits[(level, mode)]
+        if corner == targets["corner"]:
+            limit = min(limit, targets["max_ps"])
         worst, pin = max(pins)
         over = sum(slew > limit for slew, _ in pins)
-        text = f"worst {worst:.1f} ps at {pin}, {len(pins)} clock pins, {over} over {limit} ps"
-        if corner == targets["corner"]:
-            check.item(f"{level} {mode} {corner}", worst <= limit, text)
-            judged += 1
-        else:
-            check.note(f"{level} {mode} {corner}: {text} (reported, not judged)")
+        text = f"worst {worst:.1f} ps at {pin}, {len(pins)} clock pins, {over} over {limit:g} ps"
+        check.item(f"{level} {mode} {corner}", worst <= limit, text)
+        judged += 1
+    levels = sorted({level for level, _, _ in slews})
+    missing = [f"{level} {mode} {corner}" for level in levels
+               for mode, _ in common.signoff_modes(f"signoff/{level}.toml") for corner in targets["corners"]
+               if (level, mode, corner) not in slews]
+    if missing:
+        raise common.CannotRun(f"no table holds {', '.join(missing)}")
     if not judged:
-        raise common.CannotRun(f"no table holds the {targets['corner']} corner")
+        raise common.CannotRun("no table holds a clock pin")
+
+
+def sdc_clock_limit(level, mode):
+    """The clock-path slew limit in ps that the level's SDCs set for the mode."""
+    pattern = re.compile(r"^\s*set_max_transition\s+(?:-clock_path\s+([\d.]+)|([\d.]+)\s+-clock_path)\s+\[all_clocks\]")
+    found = []
+    for name, sdc_files in common.signoff_modes(f"signoff/{level}.toml"):
+        if name != mode:
+            continue
+        for sdc in sdc_files:
+            with open(common.repository_path(sdc)) as handle:
+                for line in handle:
+                    match = pattern.match(line)
+                    if match:
+                        found.append(float(match.group(1) or match.group(2)))
+    if not found:
+        raise common.CannotRun(f"the {mode} SDCs of {level} set no clock-path slew limit")
+    return min(found)
 
 
 if __name__ == "__main__":

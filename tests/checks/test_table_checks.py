@@ -8,14 +8,28 @@ VIEWS = case("boundary_views", "{level}_{corner}.lib")
 def test_clock_slew_good(python_check):
     code, output = python_check("clock_slew.py", "--tables", case("slew_good.txt"))
     assert code == 0
-    assert "PASS vrf_lane func tt: worst 52.1 ps" in output
-    assert "vrf_lane func ss: worst 71.3 ps" in output and "(reported, not judged)" in output
+    assert "PASS vrf_lane func tt: worst 52.1 ps at u_bank1/row_reg/CLK, 2 clock pins, 0 over 60 ps" in output
+    assert "PASS vrf_lane shift ss: worst 61.3 ps at u_bank1/row_reg/CLK, 2 clock pins, 0 over 62 ps" in output
+    assert output.count("PASS vrf_lane") == 6
 
 
 def test_clock_slew_over_limit(python_check):
     code, output = python_check("clock_slew.py", "--tables", case("slew_slow.txt"))
     assert code == 1
-    assert "FAIL vrf_mask shift tt: worst 64.8 ps at u_mask/bits_reg/CLK, 4 clock pins, 1 over 60.0 ps" in output
+    assert "FAIL vrf_mask shift tt: worst 64.8 ps at u_mask/bits_reg/CLK, 3 clock pins, 1 over 60 ps" in output
+
+
+def test_clock_slew_slow_corner_over_sdc_limit(python_check):
+    code, output = python_check("clock_slew.py", "--tables", case("slew_ss_over.txt"))
+    assert code == 1
+    assert "FAIL vrf_lane func ss: worst 71.3 ps at u_bank1/row_reg/CLK, 2 clock pins, 1 over 62 ps" in output
+    assert "PASS vrf_lane func tt" in output
+
+
+def test_clock_slew_corner_missing(python_check):
+    code, output = python_check("clock_slew.py", "--tables", case("slew_tt_only.txt"))
+    assert code == 1
+    assert "no table holds vrf_lane func ss" in output
 
 
 def test_clock_slew_unread_line(python_check):
