@@ -66,50 +66,9 @@ proc report_eco {} {
 
 # Upsize the driver of every clock net with a pin over the tree's slew limit at ss. The tree is
 # built on placement estimates, and three register clock pins of the mask's R27 route read
-# 77.3 ps at ss (65.3 ps at tt) against 61.1 ps at the tree stage. 62 ps at ss keeps every
-# pin within 60 ps at tt (Partition budgets, Clock slew).
+# 77.3 ps at ss (65.3 ps at tt) against 61.1 ps at the tree stage.
 set clock_slew_limit 62
-set clock_sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-proc clock_slew_drivers {} {
-  global clock_slew_limit
-  set drivers {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-      continue
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      continue
-    }
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-      if {$pin ne "" && [get_property $pin slew_max] > $clock_slew_limit} {
-        lappend drivers [$driver getInst]
-        break
-      }
-    }
-  }
-  return $drivers
-}
-
-proc upsize_clock_drivers {} {
-  global clock_sizes
-  set upsized 0
-  foreach inst [clock_slew_drivers] {
-    set index [lsearch $clock_sizes [[$inst getMaster] getName]]
-    if {$index < 0 || $index == [llength $clock_sizes] - 1} {
-      puts "clock slew: [$inst getName] ([[$inst getMaster] getName]) is not upsized"
-      continue
-    }
-    replace_cell [$inst getName] [lindex $clock_sizes [expr {$index + 1}]]
-    incr upsized
-  }
-  puts "clock slew: $upsized drivers upsized"
-  return $upsized
-}
+source [file join [file dirname [info script]] clock_slew_repair.tcl]
 
 # Close the macros' pin edges to routing where they hold no pin. The register file's abstract
 # leaves a strip of 0.1 um between its outline and its M1-M4 obstruction along the pin edge, and

@@ -38,8 +38,9 @@ set_load 5 [all_outputs]
 # pins no limit, so repair left a 360 um scan feed into lane 0 with 1.37 ns of slew at
 # u_lane0/scan_in[13] after global routing (run R17). The limit holds at every pin.
 set_max_transition 320 [current_design]
-# The tree is built and repaired at ss to 80 ps, so that it stays within 60 ps at tt.
-set_max_transition -clock_path 80 [all_clocks]
+# The tree is built and repaired at ss to 60 ps, which keeps every pin within 60 ps at tt
+# (Partition budgets, Clock slew).
+set_max_transition -clock_path 60 [all_clocks]
 
 # every port takes 40% of the shift period of its clock
 source /opt/signoff/sdc.tcl

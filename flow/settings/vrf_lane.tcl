@@ -31,6 +31,10 @@ set slvt_share_max 0.28
 # clock tree
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
+# The clock port feeds the tree through repeaters. Fed from the port alone over the wire to the
+# tree's root, the root buffer saw 144.4 ps of slew at tt (run R38).
+set clock_port_buffer BUFx16f_ASAP7_75t_L
+set clock_port_spacing 30
 set clock_cluster_size 20
 set clock_cluster_diameter 25
 set macro_clock_buffer BUFx16f_ASAP7_75t_L
