@@ -40,7 +40,7 @@ output_pct = [0.0, 40.0]
 [[timing.port]]
 name = ["rd_row_*", "rd_en_*"]
 modes = ["func"]
-input_ns = [0.07, 0.40]
+input_ns = [-0.02, 0.40]
 
 [[timing.port]]
 name = ["sel_exec_*", "sel_load_*"]
@@ -80,7 +80,7 @@ input_ns = [0.07, 0.33]
 [[timing.port]]
 name = ["wr_even_*", "wr_odd_*"]
 modes = ["func"]
-input_ns = [0.05, 0.33]
+input_ns = [-0.02, 0.33]
 
 [[timing.port]]
 name = ["dbg_wdata"]
