@@ -51,9 +51,10 @@ Lane's south edge to its die pins                          30 um
 ========================================================== ========
 
 Each budget is the estimate plus a fifth for wire that the floorplan has not yet fixed, rounded
-up to 10 ps. Where a path leaves the die, only the part inside the die gets the fifth. Scan ports
-take 40% of the period in every mode, as at the top, and every port takes 40% of the 10 ns
-period in shift.
+up to 10 ps. Where a path leaves the die, only the part inside the die gets the fifth. A
+partition's scan ports take 40% of the core period in func, and every port takes 40% of the 10 ns
+period in shift. The top's own scan inputs and outputs are bounded in func instead (see
+`Top scan outputs`_).
 
 Lane partition
 --------------

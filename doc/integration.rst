@@ -65,22 +65,28 @@ Port budgets and loads
 
 The block was closed with these delays outside it, counted from the mean clock arrival at the
 block's own registers. Every input is driven by a ``BUFx4_ASAP7_75t_L`` and every output loaded
-with 5 fF. Slew must stay at or below 320 ps at every pin. The minimum delay of every port is 0.
+with 5 fF. Slew must stay at or below 320 ps at every pin. Every delay in the table has a minimum
+of 0.
 
-==================================================== ====== ============ ====================
-Ports                                                Dir    Clock        Delay outside
-==================================================== ====== ============ ====================
-``iss_*`` inputs, ``rst_n``                          in     ``clk``      500 ps
-``iss_hold``                                         out    ``clk``      560 ps
-``load_valid``, ``load_slot``, ``load_data``         in     ``clk``      610 ps
-``mask_test_valid``, ``mask_test_flags``             out    ``clk``      560 ps
-``operand_*``                                        out    ``clk``      440 ps
-``result*``                                          in     ``clk``      440 ps
-``dbg_*`` inputs                                     in     ``dbg_clk``  2,000 ps (40% of 5 ns)
-``dbg_ack``, ``dbg_rdata``                           out    ``dbg_clk``  2,000 ps
-``scan_en``, ``test_mode``, chains other than 10     both   ``clk``      444.4 ps (func), 4 ns (shift)
-``scan_in[10]``, ``scan_out[10]``                    both   ``dbg_clk``  2,000 ps (func), 4 ns (shift)
-==================================================== ====== ============ ====================
+==================================================== ====== ============ ====================== ========
+Ports                                                Dir    Clock        Outside in func        In shift
+==================================================== ====== ============ ====================== ========
+``iss_*`` inputs, ``rst_n``                          in     ``clk``      500 ps                 4 ns
+``iss_hold``                                         out    ``clk``      560 ps                 4 ns
+``load_valid``, ``load_slot``, ``load_data``         in     ``clk``      610 ps                 4 ns
+``mask_test_valid``, ``mask_test_flags``             out    ``clk``      560 ps                 4 ns
+``operand_*``                                        out    ``clk``      440 ps                 4 ns
+``result*``                                          in     ``clk``      440 ps                 4 ns
+``dbg_*`` inputs                                     in     ``dbg_clk``  2,000 ps (40% of 5 ns) 4 ns
+``dbg_ack``, ``dbg_rdata``                           out    ``dbg_clk``  2,000 ps               4 ns
+``scan_en``, ``test_mode``                           in     ``clk``      444.4 ps               4 ns
+``scan_in``, ``scan_out`` of chains other than 10    both   ``clk``      none (1,111 ps bound)  4 ns
+``scan_in[10]``, ``scan_out[10]``                    both   ``dbg_clk``  none (1,111 ps bound)  4 ns
+==================================================== ====== ============ ====================== ========
+
+In func the scan inputs and outputs have no delay outside and no hold check. The path from each
+scan input pin and to each scan output pin is bounded to 1,111 ps instead
+(``set_max_delay -ignore_clock_latency``). The shift figure is 40% of the 10 ns shift period.
 
 The constraints are ``sdc/vrf_top.func.sdc`` and ``sdc/vrf_top.shift.sdc`` among the views. They
 read the sign-off helper procedures (``at_mean_arrival``), which place each delay at the mean
@@ -131,12 +137,12 @@ Reset         Minimum length        What a reset of this domain alone does
                                     request is accepted only after that.
 ============= ===================== ===============================================================
 
-At power-up assert both together, and let ``dbg_rst_n`` see two ``dbg_clk`` edges before
-``rst_n`` is released. No port accepts a transfer while the logic behind it is in reset. During
-``rst_n`` issues, results and loads are ignored and ``iss_hold`` is 1, and during ``dbg_rst_n``
-``dbg_req`` is ignored and ``dbg_ack`` is 0. Control outputs are known from the third ``clk``
-edge of a ``rst_n`` reset and the first ``dbg_clk`` edge of a ``dbg_rst_n`` reset. The outcome of a
-write that is already past the pins when ``rst_n`` falls is given in :doc:`interface`.
+At power-up assert both together, and let ``dbg_rst_n`` see two ``dbg_clk`` edges before ``rst_n``
+is released. No port accepts a transfer while the logic behind it is in reset. During ``rst_n``
+issues, results and loads are ignored, and during ``dbg_rst_n`` ``dbg_req`` is ignored and
+``dbg_ack`` is 0. Control outputs are known from the third ``clk`` edge of a ``rst_n`` reset and the
+first ``dbg_clk`` edge of a ``dbg_rst_n`` reset. The outcome of a write that is already past the
+pins when ``rst_n`` falls is given in :doc:`interface`.
 
 Power
 -----
