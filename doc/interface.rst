@@ -20,7 +20,8 @@ Clocks and resets
 Port          Period    Use
 ============= ========= ====================================================================
 ``clk``       1.111 ns  Core clock. Every port except the debug port is synchronous to it.
-``dbg_clk``   5.0 ns    Debug port clock, asynchronous to ``clk``.
+``dbg_clk``   5.0 ns    Debug port clock, asynchronous to ``clk``. It must run at this
+                        period, for which the minimum reset lengths are derived.
 ``rst_n``     \-        Active-low reset, synchronous to ``clk``.
 ``dbg_rst_n`` \-        Active-low reset, synchronous to ``dbg_clk``.
 ============= ========= ====================================================================
@@ -73,7 +74,8 @@ Port                   Width Dir    Meaning
 ``dbg_ack``            1     out    Debug acknowledge.
 ``dbg_rdata``          64    out    Read data, valid while ``dbg_ack`` is 1 after a read.
 ``scan_en``            1     in     Scan shift enable.
-``test_mode``          1     in     Test mode. The core side then ignores debug requests.
+``test_mode``          1     in     Test mode. The core side then ignores debug requests, and
+                                    serves them again once ``test_mode`` is 0, without a reset.
 ``scan_in``            167   in     Scan chain inputs.
 ``scan_out``           167   out    Scan chain outputs.
 ====================== ===== ====== ===============================================================
@@ -203,7 +205,8 @@ Code Name     Written to ``iss_pd``                  Flags taken from
 The flags are those of a predicate test of value V under Pg. N is bit f of V, where f is the
 lowest bit set in Pg. Z is 1 when V & Pg is zero. C is the inverse of bit l of V, where l is the
 highest bit set in Pg. With Pg zero, the flags are N = 0, Z = 1, C = 1. ``mask_test_flags`` is
-{N, Z, C} and ``mask_test_valid`` is 1 in C4 of every mask operation that is not dropped.
+{N, Z, C} and ``mask_test_valid`` is 1 in C4 of every mask operation that is not dropped. The
+flags are taken from the computed value also when ``iss_pd`` is 40 to 63, whose write is ignored.
 
 The mask registers have two write ports. A mask operation writes at the end of its C2, and a
 vector compare's result at the end of R0 + 1. When both write one register on the same edge, the
@@ -212,11 +215,11 @@ mask operation's value is kept. Writes to registers 40 to 63 are ignored.
 ``iss_hold``
 ------------
 
-``iss_hold`` is 1 while a debug access is pending and during ``rst_n`` reset. It never rejects an
-issue. The scheduler should stop issuing operations and loads no later than the second cycle
-after it sees ``iss_hold`` at 1, and stay stopped while it is 1. Issues that still arrive are
-accepted and executed, and only delay the access. The execution units and the load unit keep
-returning the results and loads that are in flight.
+``iss_hold`` is 1 while a debug access is pending, and from the second cycle of a ``rst_n`` reset to
+the first cycle after it. It never rejects an issue. The scheduler should stop issuing operations
+and loads no later than the second cycle after it sees ``iss_hold`` at 1, and stay stopped while it
+is 1. Issues that still arrive are accepted and executed, and only delay the access. The execution
+units and the load unit keep returning the results and loads that are in flight.
 
 Debug port
 ----------
@@ -251,15 +254,20 @@ in which the access cannot meet the pipeline:
 * A mask read or write waits until no operation is in C1 or C2 and no result is granted in the
   result entry register, whatever its kind.
 
-So the access is ordered after every operation issued before it and every write of the register
-that reached the pins before the access began, and before every later one. A write of the same
-register that reaches the pins between ``dbg_req`` and ``dbg_ack`` may fall before or after the
-access: that order is free.
+A vector or mask access is made in the last cycle in which ``iss_hold`` is 1. It is ordered after
+every operation issued before that cycle and every write of the register that reached the pins
+before ``iss_hold`` rose, and before every operation issued in that cycle or later and every write
+that reaches the pins after ``iss_hold`` falls. A write of the register that reaches the pins
+while ``iss_hold`` is 1 may fall before or after the access, but falls before it when an
+operation issued before the access reads it.
 
 Error register
 ~~~~~~~~~~~~~~
 
 The error register counts protocol errors. It is cleared by ``rst_n`` and by a debug write to it.
+An access to the error register is made in the first cycle of ``iss_hold``. A read returns the
+errors of issues and grants made up to three cycles before that cycle, and a clear removes those
+made up to two cycles before it.
 
 ======= =====================================================================
 Bits    Meaning
@@ -293,10 +301,10 @@ Several errors in one cycle set several bits and add one to the count for each.
 Reset
 -----
 
-``rst_n`` resets the core side: the pipeline's valid bits, the slot tables, ``iss_hold`` (held at
-1 during reset), the error register and the core side of the debug port. ``dbg_rst_n`` resets
-the debug side: its state machine, its request and ``dbg_ack``. The registers, the merge state
-and the bypass data are not reset, and keep their values through either reset.
+``rst_n`` resets the core side: the pipeline's valid bits, the slot tables, ``iss_hold``, the
+error register and the core side of the debug port. ``dbg_rst_n`` resets the debug side: its
+state machine, its request and ``dbg_ack``. The registers, the merge state and the bypass data
+are not reset, and keep their values through either reset.
 
 No port accepts a transfer while the logic behind it is in reset. During ``rst_n`` issues,
 results and loads are ignored. During ``dbg_rst_n``, ``dbg_req`` is ignored and ``dbg_ack`` is 0.
@@ -304,8 +312,11 @@ results and loads are ignored. During ``dbg_rst_n``, ``dbg_req`` is ignored and 
 * ``rst_n`` alone: every operation, result and load in flight is lost, and the core side drops its
   acknowledge. A write that is already past the pins when ``rst_n`` falls (a result or load in
   the last D + 2 cycles, a mask operation in the last 3) may still reach its register or not:
-  that outcome is free. Operand bundles due in the first two cycles of the reset are undefined. A debug request that the debug side still holds is then served again from the
-  start. It is always one that ``dbg_ack`` has not yet answered.
+  that outcome is free. Operand bundles and mask test flags due in the first two cycles of the
+  reset, their valid bits included, are undefined, and none is delivered later. A debug request
+  that the debug side still holds is then served again from the start. A write so served may also
+  have been made before the reset. The request is always one that ``dbg_ack`` has not yet
+  answered.
 * ``dbg_rst_n`` alone: the debug side drops its request. The core side either abandons an access
   that it has not made or completes it, and then drops its acknowledge. A new request is accepted
   only after that acknowledge has dropped, so it can never be answered by the old one.

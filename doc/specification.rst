@@ -272,6 +272,9 @@ next cycle. An issue at the pins in that cycle cancels the access, which the nex
 one cycle later, so that ``iss_hold`` lasts three cycles. A result or load of the register itself
 cancels the access, which then waits until the register has left R1 or L1 and the entries that
 its decision checks, so that ``iss_hold`` lasts D + 3 cycles for a write and D + 1 for a read.
+A mask write, and an access to a register of space 1 above 39, is made in the first cycle in which
+nothing blocks it, so on an idle block ``iss_hold`` then lasts one cycle. For a mask read it lasts
+two.
 
 A mask read is decided one cycle before it is injected in the same way, so that the flag that
 drives the C1 selects into the mask partition comes straight from a register. Decided and
