@@ -37,7 +37,7 @@ STEP_FIELDS = [
     ("res_grant", 2), ("res_slot0", 4), ("res_slot1", 4), ("res_delay", 16), ("res_seed0", 32),
     ("res_seed1", 32), ("load_valid", 1), ("load_slot", 4), ("load_delay", 16), ("load_seed", 32),
     ("wait_kind", 2), ("wait_command", 16), ("core_reset", 8), ("debug_reset", 8), ("repeat_count", 16),
-    ("load_held", 1), ("res_held", 1), ("op_held", 1),
+    ("load_held", 1), ("res_held", 1), ("op_held", 1), ("res_held_cycle", 4),
 ]
 
 COMMAND_FIELDS = [
@@ -89,7 +89,8 @@ def step_values(step):
     if step.result is not None:
         event = step.result
         values.update(res_grant=event.grant, res_slot0=event.slot0, res_slot1=event.slot1, res_delay=event.delay,
-                      res_seed0=event.seed0, res_seed1=event.seed1, res_held=1 if event.held else 0)
+                      res_seed0=event.seed0, res_seed1=event.seed1, res_held=1 if event.held else 0,
+                      res_held_cycle=event.held_cycle)
     if step.load is not None:
         values.update(load_valid=1, load_slot=step.load.slot, load_delay=step.load.delay, load_seed=step.load.seed,
                       load_held=1 if step.load.held else 0)
@@ -1207,6 +1208,38 @@ def build_debug(seed):
             p.case.commands[number].access_step, _ = p.step_at(start + 30)
         p.idle(40 - (p.now - start))
         p.barrier(wait_done=number)
+
+    # An access on an idle block with a result of the target at the pins in the cycle of the write
+    # or read itself. With an operation held back to the first cycle of iss_hold, which reads the
+    # target, the access is made two cycles later and the result reaches the pins in the reader's C2,
+    # so the reader takes it and the access must follow it. Without the reader the access is made in
+    # the second cycle, beside the result. Either way the access waits out R1 and the entries.
+    cases = [(1, 124, KIND_VEC, 2), (1, 124, KIND_VCMP, 2), (1, 124, None, 1),
+             (0, 12, KIND_VEC, 2), (0, 12, KIND_VCMP, 2), (0, 12, None, 1)]
+    for write, target, reader_kind, at in cases:
+        checked = (BYPASS_DEPTH - 1) if write else (BYPASS_DEPTH - 3)
+        hold = at + 1 + 1 + checked + 2
+        p.drain()
+        start = p.now
+        everything = list(range(VREGS))
+        sources = [p.pick_vector(start, everything, 0) for _ in range(3)]
+        op = Op(KIND_VEC, src_a=sources[0], src_b=sources[1], src_c=sources[2], dst=target, pg=ALL_ONES_MASK,
+                esize=rng.randrange(4))
+        p.exec_op(start, op, start + 7, bus=0)
+        p.step_at(start)[1].result.held = True
+        p.step_at(start)[1].result.held_cycle = at
+        if reader_kind is not None:
+            reader = Op(reader_kind, src_a=target, src_b=target, src_c=target, dst=126, pd=63, pg=ALL_ONES_MASK,
+                        esize=0)
+            p.exec_op(start + 5, reader, start + 17)
+            p.step_at(start + 5)[1].op_held = True
+        index, _ = p.step_at(start + 5)
+        number = p.command(write, vector_address(target, 0 if write else 1), rng.getrandbits(64), step=index,
+                           hold_cycles=hold)
+        p.case.commands[number].access_step, _ = p.step_at(start + 30)
+        p.idle(40 - (p.now - start))
+        p.barrier(wait_done=number)
+        p.debug_now(0, vector_address(target, 0 if write else 1))
     p.readback()
     return p.case
 
@@ -1315,6 +1348,31 @@ def build_errors(seed):
     p.debug_now(0, mask_address(50))
     p.debug_now(0, mask_address(100))
     p.debug_now(1, mask_address(80), rng.getrandbits(64))
+    read_errors()
+
+    # a stray return on the slot of a return one or two cycles earlier, whose register an operation
+    # issued in the cycle before that return reads
+    for kind, gap, grant in ((KIND_VEC, 1, 1), (KIND_VEC, 1, 2), (KIND_VEC, 2, 1), (KIND_VEC, 2, 2),
+                             (KIND_LOAD, 1, 0)):
+        p.drain()
+        cycle = p.now
+        written = 10 if kind == KIND_VEC else 11
+        sources = [p.pick_vector(cycle, traffic.reads) for _ in range(3)]
+        op = Op(kind, src_a=sources[0], src_b=sources[1], src_c=sources[2], dst=written, pg=ALL_ONES_MASK,
+                esize=rng.randrange(4))
+        arrival = cycle + 6
+        if kind == KIND_VEC:
+            p.exec_op(cycle, op, arrival, bus=0)
+        else:
+            p.load_op(cycle, op, arrival)
+        reader = Op(KIND_VEC, src_a=written, src_b=written, src_c=written, pg=ALL_ONES_MASK, esize=0,
+                    dst=rng.choice([r for r in traffic.evens if not p.vector_pending(r, arrival)]))
+        p.exec_op(arrival - 1, reader, arrival + 6)
+        if kind == KIND_VEC:
+            p.stray_result(arrival + gap, grant, op.slot if grant == 1 else rng.randrange(16),
+                           op.slot if grant == 2 else rng.randrange(16))
+        else:
+            p.stray_load(arrival + gap, op.slot)
     read_errors()
 
     # several errors in one cycle, and one issue that breaks two rules

@@ -196,8 +196,10 @@ class ResultReturn:
     seed0: int = 0
     seed1: int = 0
     owned: bool = True
-    # The bench holds the result back and returns it in the first cycle of the next debug access.
+    # The bench holds the result back and returns it in cycle held_cycle of the next debug access's
+    # iss_hold, counted from 0.
     held: bool = False
+    held_cycle: int = 0
 
 
 @dataclass

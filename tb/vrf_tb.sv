@@ -34,6 +34,7 @@ module vrf_tb;
   } header_t;
 
   typedef struct packed {
+    logic [3:0] res_held_cycle;
     logic op_held;
     logic res_held;
     logic load_held;
@@ -298,6 +299,7 @@ module vrf_tb;
   load_event_t held_load = '0;
   bit held_op_valid = 0;
   bit held_result_valid = 0;
+  int held_result_cycle = 0;
   bit held_load_valid = 0;
   int access_hold = 0;
   int timed_accesses = 0;
@@ -460,6 +462,7 @@ module vrf_tb;
       held_result.slot1 = step.res_slot1;
       held_result.seed0 = step.res_seed0;
       held_result.seed1 = step.res_seed1;
+      held_result_cycle = int'(step.res_held_cycle);
       held_result_valid = 1;
     end else if (step.res_grant != 2'd0) begin
       at = cycle + int'(step.res_delay);
@@ -677,8 +680,9 @@ module vrf_tb;
 
   // Timed debug accesses: the held operation, result or load, and the length of iss_hold
   // iss_hold is sampled halfway through each cycle. On an idle block its first cycle at 1 is the
-  // cycle that decides the access, so whatever is held is driven for that cycle alone. The next
-  // clock edge samples it as if it had been driven at the last one.
+  // cycle that decides the access. A held result waits for the cycle of iss_hold that its step
+  // names, and whatever is held is driven for that cycle alone. The next clock edge samples it as
+  // if it had been driven at the last one.
   always @(negedge clk) begin
     if (master == WAIT_ACK && core_low[2:0] == 3'd0 && iss_hold === 1'b1) begin
       if (access_hold == 0 && held_op_valid) begin
@@ -687,7 +691,7 @@ module vrf_tb;
         execute(held_op);
         held_op_valid = 0;
       end
-      if (access_hold == 0 && held_result_valid) begin
+      if (access_hold == held_result_cycle && held_result_valid) begin
         if (result_grant !== 2'd0) fail("stimulus: the held result meets a planned result");
         if (trace) $display("%t cycle %0d: held result at the pins", $realtime, cycle);
         result_grant <= held_result.grant;
