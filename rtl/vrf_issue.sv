@@ -347,15 +347,18 @@ module vrf_issue
   assign c1_slot = inject_mask_read ? 4'd0 : iss_slot_q;
 
   // match each source against the vector destinations in flight
-  // A slot cleared at this edge is left out, so that a later grant on it, which is a protocol
-  // error and dropped, can't reach an operand through the merge-now select.
+  // The slot cleared at this edge and the slot granted at the result pins are both free in C2, so
+  // they are left out, and a grant on them there, which is dropped, can't reach an operand through
+  // the merge-now select. The pins' grant joins in the last gate to keep their path short.
   for (genvar s = 0; s < SLOTS; s++) begin : g_match
     logic vector_slot;
+    logic granted_now;
 
+    assign granted_now = (result_grant == 2'b01 && result0_slot == 4'(s)) || (result_grant == 2'b10 && result1_slot == 4'(s));
     assign vector_slot = slot_valid_q[s] & ~slot_clear[s] & ~slot_mask[s];
-    assign match_a_next[s] = vector_slot & (slot_dst[s] == iss_src_a_q);
-    assign match_b_next[s] = vector_slot & (slot_dst[s] == iss_src_b_q);
-    assign match_c_next[s] = vector_slot & (slot_dst[s] == iss_src_c_q);
+    assign match_a_next[s] = vector_slot & (slot_dst[s] == iss_src_a_q) & ~granted_now;
+    assign match_b_next[s] = vector_slot & (slot_dst[s] == iss_src_b_q) & ~granted_now;
+    assign match_c_next[s] = vector_slot & (slot_dst[s] == iss_src_c_q) & ~granted_now;
   end
 
   // register the C2 stage
