@@ -93,6 +93,7 @@ module vrf_debug_core
   logic vector_write;
   logic [LANES-1:0] write_lane;
   logic vector_written;
+  logic vector_met;
   logic other_access;
   logic read_done;
   logic take_data;
@@ -237,6 +238,14 @@ module vrf_debug_core
   // harmless.
   assign vector_written = (|debug_write_even) | (|debug_write_odd);
 
+  // find a result of the register at the pins beside the write or read
+  // The strobes and read enables come from registers, so the access is made all the same, but an
+  // operation issued before it may have taken that result, which reaches the bank only later. The
+  // state machine then keeps waiting, with iss_hold at 1, and the access is made again once the
+  // result has left R1 and the entries. Only the state, acknowledge and iss_hold registers take
+  // this hit.
+  assign vector_met = (vector_written | inject_vector_read) & r0_holds_access;
+
   // follow an injected read to its C4
   always_ff @(posedge clk) begin
     if (!rst_q) read_stage_q <= 3'd0;
@@ -254,6 +263,7 @@ module vrf_debug_core
       end
       CORE_WAIT: begin
         if (!request_seen) state_next = CORE_IDLE;
+        else if (vector_met) state_next = CORE_WAIT;
         else if (inject_vector_read || inject_mask_read) state_next = CORE_READ;
         else if (vector_written || mask_write || other_access) state_next = CORE_ACK;
       end
