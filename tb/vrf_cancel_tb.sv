@@ -15,6 +15,7 @@ module vrf_cancel_tb;
   localparam logic [3:0] LOAD_SLOT = 4'd3;
   localparam logic [3:0] RESULT_SLOT = 4'd9;
   localparam logic [3:0] ISSUE_SLOT = 4'd12;
+  localparam logic [3:0] READER_SLOT = 4'd13;
   localparam int SOURCE_RESULT0 = 0;
   localparam int SOURCE_RESULT1 = 1;
   localparam int SOURCE_LOAD = 2;
@@ -168,6 +169,53 @@ module vrf_cancel_tb;
     if (rdata !== wdata) fail("the read did not return the debug write");
   endtask
 
+  // Issue a reader of the register in the cycle before the first decision, and put the register's
+  // result at the pins in the cycle of the access, the reader's C2. The reader takes the result, so
+  // the access must follow it: a read returns it, and a write replaces it.
+  task automatic access_beside_reader(input logic write, input logic [6:0] register, input logic [3:0] slot, input logic [2:0] chunk);
+    logic [511:0] data;
+    logic [63:0] wdata;
+    logic [63:0] rdata;
+
+    data = {16{$urandom()}};
+    wdata = {$urandom(), $urandom()};
+    fork
+      debug_access(write, {1'b0, register, chunk}, wdata, rdata);
+      begin
+        @(negedge clk);
+        while (dut.u_debug_core.copy_fields !== 1'b1) @(negedge clk);
+        iss_valid = 1'b1;
+        iss_kind = 2'd0;
+        iss_dst = ISSUE_TARGET;
+        iss_src_a = register;
+        iss_src_b = register;
+        iss_src_c = register;
+        iss_slot = READER_SLOT;
+        iss_pg = MASK_ALL[5:0];
+        @(negedge clk);
+        iss_valid = 1'b0;
+        @(negedge clk);
+        if ((write ? dut.u_debug_core.vector_written : dut.u_debug_core.inject_vector_read) !== 1'b1)
+          fail("the access was not made in the second cycle of iss_hold");
+        result_grant = 2'b01;
+        result0_slot = slot;
+        result0_data = data;
+        @(negedge clk);
+        result_grant = 2'b00;
+      end
+      begin
+        @(negedge clk);
+        while (operand_valid !== 1'b1) @(negedge clk);
+        if (operand_a !== data || operand_b !== data || operand_c !== data) fail("the reader did not take the result");
+      end
+    join
+    if (write) debug_access(1'b0, {1'b0, register, chunk}, '0, rdata);
+    $display("reader before the access, register %0d, chunk %0d: read %h, expected %h", register, chunk, rdata,
+             write ? wdata : data[64*chunk +: 64]);
+    if (rdata !== (write ? wdata : data[64*chunk +: 64])) fail("the access did not follow the result that the reader took");
+    repeat (20) @(negedge clk);
+  endtask
+
   // power-up: dbg_rst_n sees two dbg_clk edges, rst_n twelve clk edges
   initial begin
     wait (debug_edges == 2);
@@ -191,6 +239,8 @@ module vrf_cancel_tb;
       read_against(SOURCE_LOAD, LOAD_TARGET, LOAD_SLOT, 3'd5);
       issue(2'd0, RESULT_TARGET, RESULT_SLOT);
       read_against(SOURCE_RESULT0, RESULT_TARGET, RESULT_SLOT, 3'd2);
+      issue(2'd0, RESULT_TARGET, RESULT_SLOT);
+      access_beside_reader(1'b0, RESULT_TARGET, RESULT_SLOT, 3'd1);
 
     // a result on either bus, a load and an issue in the deciding cycle, one lane each
     end else if (test_name == "write") begin
@@ -201,6 +251,8 @@ module vrf_cancel_tb;
       issue(2'd1, LOAD_TARGET, LOAD_SLOT);
       write_against(SOURCE_LOAD, LOAD_TARGET, LOAD_SLOT, 3'd3);
       write_against(SOURCE_ISSUE, RESULT_TARGET, 4'd0, 3'd4);
+      issue(2'd0, RESULT_TARGET, RESULT_SLOT);
+      access_beside_reader(1'b1, RESULT_TARGET, RESULT_SLOT, 3'd0);
     end else begin
       fail({"no test named '", test_name, "' (+test=read or +test=write)"});
     end
