@@ -274,6 +274,18 @@ def test_return_on_a_free_slot_is_dropped_without_count():
     assert model.state.error_value() == 0
 
 
+def test_stray_result_after_the_slots_own_is_dropped():
+    # slot 4's own result reaches the pins in cycle 6, the reader is issued in cycle 5 and the
+    # stray result on slot 4 comes in cycle 7, the reader's C2
+    writer = vector_op(slot=4, dst=20, pg=1, esize=0, zeroing=1, delay=6)
+    stray = Step(result=ResultReturn(1, 2, slot1=4, seed1=FILL_CD, owned=False))
+    steps = [writer] + bubbles(4) + [reader(20), stray] + bubbles(6)
+    model = known_model(steps).run()
+    assert model.state.error_value() == 0
+    assert model.vector_expects[1].a == with_bytes(0, {0: 0xAB, 2: 0xAB})
+    assert model.state.vreg[20] == with_bytes(0, {0: 0xAB, 2: 0xAB})
+
+
 def test_error_count_saturates():
     busy = Step(op=Op(KIND_VEC, dst=20, slot=3, pg=0))
     bad = Step(op=Op(KIND_VEC, dst=21, slot=3, pg=0), repeat=32769)
