@@ -1240,6 +1240,24 @@ def build_debug(seed):
         p.idle(40 - (p.now - start))
         p.barrier(wait_done=number)
         p.debug_now(0, vector_address(target, 0 if write else 1))
+
+    # A mask or space 1 access beside a vector result of the register with the same number, at the
+    # pins in the cycle of the access. The result writes another register, so the length stays.
+    for write, address, written, at, hold in ((1, mask_address(12), 12, 0, 1), (0, mask_address(12), 12, 1, 2),
+                                              (0, mask_address(100), 100, 0, 1)):
+        p.drain()
+        start = p.now
+        everything = list(range(VREGS))
+        sources = [p.pick_vector(start, everything, 0) for _ in range(3)]
+        op = Op(KIND_VEC, src_a=sources[0], src_b=sources[1], src_c=sources[2], dst=written, pg=ALL_ONES_MASK,
+                esize=rng.randrange(4))
+        p.exec_op(start, op, start + 7, bus=1)
+        p.step_at(start)[1].result.held = True
+        p.step_at(start)[1].result.held_cycle = at
+        index, _ = p.step_at(start + 5)
+        number = p.command(write, address, rng.getrandbits(64), step=index, hold_cycles=hold)
+        p.idle(40 - (p.now - start))
+        p.barrier(wait_done=number)
     p.readback()
     return p.case
 
@@ -1352,8 +1370,8 @@ def build_errors(seed):
 
     # a stray return on the slot of a return one or two cycles earlier, whose register an operation
     # issued in the cycle before that return reads
-    for kind, gap, grant in ((KIND_VEC, 1, 1), (KIND_VEC, 1, 2), (KIND_VEC, 2, 1), (KIND_VEC, 2, 2),
-                             (KIND_LOAD, 1, 0)):
+    for kind, gap, bus, grant in ((KIND_VEC, 1, 0, 1), (KIND_VEC, 1, 1, 2), (KIND_VEC, 1, 0, 2), (KIND_VEC, 1, 1, 1),
+                                  (KIND_VEC, 2, 0, 1), (KIND_VEC, 2, 1, 2), (KIND_LOAD, 1, 0, 0)):
         p.drain()
         cycle = p.now
         written = 10 if kind == KIND_VEC else 11
@@ -1362,7 +1380,7 @@ def build_errors(seed):
                 esize=rng.randrange(4))
         arrival = cycle + 6
         if kind == KIND_VEC:
-            p.exec_op(cycle, op, arrival, bus=0)
+            p.exec_op(cycle, op, arrival, bus=bus)
         else:
             p.load_op(cycle, op, arrival)
         reader = Op(KIND_VEC, src_a=written, src_b=written, src_c=written, pg=ALL_ONES_MASK, esize=0,
@@ -1373,6 +1391,20 @@ def build_errors(seed):
                            op.slot if grant == 2 else rng.randrange(16))
         else:
             p.stray_load(arrival + gap, op.slot)
+
+    # both buses granted in a reader's C1 on the slot of the register that it reads, whose own result
+    # then reaches the pins in the reader's C2: the slot stays in flight, so the reader takes it
+    for bus in (0, 1):
+        p.drain()
+        cycle = p.now
+        sources = [p.pick_vector(cycle, traffic.reads) for _ in range(3)]
+        op = Op(KIND_VEC, src_a=sources[0], src_b=sources[1], src_c=sources[2], dst=10, pg=ALL_ONES_MASK,
+                esize=rng.randrange(4))
+        p.exec_op(cycle, op, cycle + 8, bus=bus)
+        reader = Op(KIND_VEC, src_a=10, src_b=10, src_c=10, pg=ALL_ONES_MASK, esize=0,
+                    dst=rng.choice([r for r in traffic.evens if not p.vector_pending(r, cycle + 8)]))
+        p.exec_op(cycle + 6, reader, cycle + 12)
+        p.stray_result(cycle + 7, 3, op.slot, op.slot)
     read_errors()
 
     # several errors in one cycle, and one issue that breaks two rules
