@@ -290,8 +290,12 @@ is the pin's earliest arrival against the mean less the 8 ps of uncertainty and 
 hold slack through the pin, with the sign reversed. The least of these over the group and both
 corners, rounded down to 10 ps, is the group's minimum output delay.
 
-The figures below are from run R21, on the top of run R18. The fast corner binds at every
-group. An input's figure is its earliest arrival against the mean, and an output's the latest
+The figures below are from run R21, on the top of run R18, except for the read rows, read
+enables and write strobes. Since runs R23 and R28 each lane's rows, enables and strobes come
+from registers of the top beside its pins, where R21 measured them through the issue logic and
+about 150 um of wire (77.4 ps and 56.8 ps at ff). They take -20 ps, the figure of the other groups
+whose drivers are registers beside the pins (``res_data``, ``ld_data``, ``dbg_wdata``), until
+they are measured on a routed top of the current RTL. The fast corner binds at every group. An input's figure is its earliest arrival against the mean, and an output's the latest
 time that the top's receivers need it by.
 
 .. list-table::
@@ -307,9 +311,9 @@ time that the top's receivers need it by.
    * - lane
      - ``rd_row_*``, ``rd_en_*``
      - in
-     - 77.4 ps
-     - 137.2 ps
-     - 70 ps
+     - see below
+     - see below
+     - -20 ps
      - ``read_earliest``
    * - lane
      - ``sel_exec_*``, ``sel_load_*``
@@ -370,9 +374,9 @@ time that the top's receivers need it by.
    * - lane
      - ``wr_even_*``, ``wr_odd_*``
      - in
-     - 56.8 ps
-     - 89.3 ps
-     - 50 ps
+     - see below
+     - see below
+     - -20 ps
      - ``write_earliest``
    * - lane
      - ``dbg_wdata``
@@ -514,10 +518,18 @@ rounded down to 62 ps, which both SDCs set for every clock path with ``set_max_t
 -clock_path [all_clocks]``. Note that OpenSTA applies a clock-path limit only where the clock is
 ideal. On a propagated tree it takes the pins as data pins, so neither the flow's repair nor
 sign-off's electrical check sees the figure (run R21: no tree pin was reported against it). The
-built tree is held to the limit by the own ``clock_slew`` check at tt, and the tree stage has to
-build to 62 ps at ss by its own settings. A limit of 80 ps, a third
-above 60 ps, would let such a pin reach 77 ps at tt. Against 62 ps the R16 lane has 54 tree pins
-over at ss (40 of them over 80 ps) and the R17 mask 24, 19 of them register clock pins.
+tree stage builds to the limit by its own settings, and the ECO of every level upsizes the
+driver of each clock net with a pin over the limit at ss, buffers and clock gates alike
+(``flow/scripts/clock_slew_repair.tcl``). The own ``clock_slew`` check reads every tree pin at
+ss, tt and ff in both modes, and fails where a pin is over its SDC's limit, or over 60 ps at tt.
+Against 62 ps the R16 lane has 54 tree pins over at ss (40 of them over 80 ps) and the R17 mask 24,
+19 of them register clock pins.
+
+The top's SDCs set 60 ps. No routed top tree of the current floorplan has been measured for its
+ratios, and since a wire's delay is the same at every corner and every cell is slower at ss, no
+pin's ratio is below 1. So 60 ps at ss keeps every pin within 60 ps at tt. Its long-wire pins
+have ratios near 1 (the top's clock wires carry a repeater every 45 um at most), so a figure
+above 60 ps, such as the earlier 80 ps, would let them exceed 60 ps at tt.
 
 Drivers and loads
 -----------------

@@ -119,6 +119,10 @@ C3    selects and merge-state writes drive the   operand mux, output register at
 C4    ``operand_valid``                          operands on the south pins               predicate and flags on the pins
 ===== ========================================== ======================================== =====================================
 
+Merge-now select. The slot-match vector leaves out every slot that is free in C2: the slot that
+the registered grant clears at edge 2 and the slot granted at the result pins in C1. A grant on
+such a slot in C2 is dropped, so it must select no merge-now operand.
+
 Execution write. In R0 the top selects the granted bus and registers data and slot at edge R0+1.
 In R1 each lane reads its merge state by slot and forms ``result & be | keep``. That value is the
 merge-now operand in R1 and enters execution entry 0 at edge R1+1. Entries shift each cycle, and
@@ -247,8 +251,9 @@ during the write, clears the strobe as it is registered, so the write is cancell
 its own strobe registers, placed between the slot lookup and the lane's write pins. The
 decision can repeat in the write cycle, so a cancelled write is retried at once, and a write that
 was made is made once more after the same checks.
-The state machine steps to its acknowledge on a write that is made, so the acknowledge rises and
-``iss_hold`` falls on the edge at which the macros take the data. An operation issued in the
+The state machine steps to its acknowledge on a write that is made, unless a result of the
+register is at the pins in the write cycle (see below), so the acknowledge rises and ``iss_hold``
+falls on the edge at which the macros take the data. An operation issued in the
 write cycle or later samples its rows after that edge, and the debug side sees the acknowledge
 only through its synchronizer, so nothing that the acknowledge lets through can read the register
 before the write. A write that is not cancelled is made even if the request falls in the write
@@ -272,6 +277,14 @@ next cycle. An issue at the pins in that cycle cancels the access, which the nex
 one cycle later, so that ``iss_hold`` lasts three cycles. A result or load of the register itself
 cancels the access, which then waits until the register has left R1 or L1 and the entries that
 its decision checks, so that ``iss_hold`` lasts D + 3 cycles for a write and D + 1 for a read.
+A result of the register at the pins in the cycle in which a write is made or a read injected can
+already be in the operands of an operation issued before the access, whose C2 that cycle is, and
+it reaches the bank only later. The strobes and read enables come from registers, so the write or
+read is made all the same, but the state machine keeps waiting with ``iss_hold`` at 1 and decides
+the access again once the register has left R1 and the entries. ``iss_hold`` then lasts D + 4
+cycles for a write and D + 2 for a read, or D + 5 and D + 3 after an issue in its first cycle. A
+load at the pins in that cycle is written after the access, which no operation issued before it
+can see, because an operation sees a load only with L0 <= C1.
 A mask write, and an access to a register of space 1 above 39, is made in the first cycle in which
 nothing blocks it, so on an idle block ``iss_hold`` then lasts one cycle. For a mask read it lasts
 two.
