@@ -14,7 +14,7 @@ TOP_FLOW = $(call FLOW_COMMON,vrf_top) $(call SDC_FILES,vrf_top) $(TOP_VIEWS)
 TOP_FINAL_FLOW = $(call FLOW_COMMON,vrf_top) $(call SDC_FILES,vrf_top) $(PARTITION_VIEWS)
 
 # clock tree, balanced against the partitions' insertion delay
-build/vrf_top/4_cts.odb: build/vrf_top/3_place.odb flow/scripts/top_cts.tcl flow/scripts/channels.tcl $(TOP_FLOW)
+build/vrf_top/4_cts.odb: build/vrf_top/3_place.odb flow/scripts/top_cts.tcl flow/scripts/clock_slew_repair.tcl flow/scripts/channels.tcl $(TOP_FLOW)
 	$(STAGE) --name vrf_top-cts --inputs $^ --outputs $@ --log build/vrf_top/logs/4_cts.log -- \
 	  env LEVEL=vrf_top $(OPENROAD) flow/scripts/top_cts.tcl
 

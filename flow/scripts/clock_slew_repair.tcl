@@ -56,3 +56,43 @@ proc upsize_clock_drivers {} {
   return $upsized
 }
 
+
+# Give a clock net that stays over the limit with its driver at the top of its ladder a
+# repeater for its far half of loads, placed at their centre, so that each wire is about half
+# as long. A net with one load gets its repeater halfway to it.
+proc split_slow_clock_nets {master prefix} {
+  set block [ord::get_db_block]
+  set split 0
+  foreach inst [clock_slew_drivers] {
+    set output ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set output $iterm
+      }
+    }
+    if {$output eq ""} {
+      continue
+    }
+    set net [$output getNet]
+    lassign [pin_center $output] x0 y0
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [pin_center $iterm] x y
+        lappend loads [list [expr {abs($x - $x0) + abs($y - $y0)}] $x $y $iterm]
+      }
+    }
+    set loads [lsort -real -decreasing -index 0 $loads]
+    set far [lrange $loads 0 [expr {max(0, [llength $loads] / 2 - 1)}]]
+    set x [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 1}]] / double([llength $far])}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 2}]] / double([llength $far])}]
+    if {[llength $loads] == 1} {
+      set x [expr {($x + $x0) / 2.0}]
+      set y [expr {($y + $y0) / 2.0}]
+    }
+    add_buffer $master ${prefix}_$split $net [lmap load $far {lindex $load 3}] $x $y
+    puts "clock slew: [$net getName] split, [llength $far] of [llength $loads] loads behind ${prefix}_$split"
+    incr split
+  }
+  return $split
+}

@@ -527,6 +527,25 @@ global_connect
 detailed_placement
 set_propagated_clock [all_clocks]
 
+# Upsize the driver of each clock net with a pin over the clock-path limit at ss, a step at a
+# time, before the balance. The lane's clock gates (ICGx1) drove the root buffers of their
+# subtrees with up to 158 ps of slew at ss, and some leaf buffers their leaves with 150 ps
+# (run R43's first tree). After four steps six nets were still over, each with a BUFx24 driving
+# a long wire.
+set clock_slew_limit 62
+source [file join [file dirname [info script]] clock_slew_repair.tcl]
+# A net whose driver is already the largest gets a repeater for its far loads instead.
+for {set round 1} {$round <= 6} {incr round} {
+  estimate_parasitics -placement
+  if {![upsize_clock_drivers] && ![split_slow_clock_nets BUFx16f_ASAP7_75t_L clkslew_$round]} {
+    break
+  }
+  move_off_macro_edges
+  detailed_placement
+}
+estimate_parasitics -placement
+puts "clock slew: [llength [clock_slew_drivers]] clock nets with a pin over $clock_slew_limit ps at ss after upsizing"
+
 # The builder balances the subtrees below the clock gates by an estimate of their delay,
 # and they came out up to 30 ps apart, which breaks hold on the scan links between them.
 # Each group of registers behind one gate or one leaf buffer that is early against the

@@ -533,6 +533,19 @@ split_mixed_nets
 settle
 mark_early_below
 
+# Upsize the driver of each clock net with a pin over the clock-path limit at ss, a step at a
+# time, before the balance, and split a net whose driver is already the largest, as the
+# partitions' tree stage does.
+set clock_slew_limit 60
+source [file join [file dirname [info script]] clock_slew_repair.tcl]
+for {set round 1} {$round <= 6} {incr round} {
+  if {![upsize_clock_drivers] && ![split_slow_clock_nets BUFx16f_ASAP7_75t_L clkslew_$round]} {
+    break
+  }
+  settle
+}
+puts "clock slew: [llength [clock_slew_drivers]] clock nets with a pin over $clock_slew_limit ps at ss after upsizing"
+
 # the target: the latest leaf that stays on the tree
 proc balance_target {} {
   global late_leaves
