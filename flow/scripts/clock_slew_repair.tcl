@@ -58,8 +58,9 @@ proc upsize_clock_drivers {} {
 
 
 # Give a clock net that stays over the limit with its driver at the top of its ladder a
-# repeater for its far half of loads, placed at their centre, so that each wire is about half
-# as long. A net with one load gets its repeater halfway to it.
+# repeater for its far half of loads, halfway between the driver and their centre, so that
+# each wire is about half as long. At the loads' centre the driver's own wire kept its length,
+# and six rounds left the lane's port repeater over the limit (run R43).
 proc split_slow_clock_nets {master prefix} {
   set block [ord::get_db_block]
   set split 0
@@ -86,10 +87,8 @@ proc split_slow_clock_nets {master prefix} {
     set far [lrange $loads 0 [expr {max(0, [llength $loads] / 2 - 1)}]]
     set x [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 1}]] / double([llength $far])}]
     set y [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 2}]] / double([llength $far])}]
-    if {[llength $loads] == 1} {
-      set x [expr {($x + $x0) / 2.0}]
-      set y [expr {($y + $y0) / 2.0}]
-    }
+    set x [expr {($x + $x0) / 2.0}]
+    set y [expr {($y + $y0) / 2.0}]
     add_buffer $master ${prefix}_$split $net [lmap load $far {lindex $load 3}] $x $y
     puts "clock slew: [$net getName] split, [llength $far] of [llength $loads] loads behind ${prefix}_$split"
     incr split
