@@ -130,6 +130,9 @@ module vrf_issue
   logic [SLOTS-1:0] match_a_next;
   logic [SLOTS-1:0] match_b_next;
   logic [SLOTS-1:0] match_c_next;
+  logic [SLOTS-1:0] match_a_q;
+  logic [SLOTS-1:0] match_b_q;
+  logic [SLOTS-1:0] match_c_q;
 
   logic c0_bundle_kind;
   logic c0_reads_ab;
@@ -347,18 +350,15 @@ module vrf_issue
   assign c1_slot = inject_mask_read ? 4'd0 : iss_slot_q;
 
   // match each source against the vector destinations in flight
-  // The slot cleared at this edge and the slot granted at the result pins are both free in C2, so
-  // they are left out, and a grant on them there, which is dropped, can't reach an operand through
-  // the merge-now select. The pins' grant joins in the last gate to keep their path short.
+  // A slot cleared at this edge is left out, so that a later grant on it, which is a protocol
+  // error and dropped, can't reach an operand through the merge-now select.
   for (genvar s = 0; s < SLOTS; s++) begin : g_match
     logic vector_slot;
-    logic granted_now;
 
-    assign granted_now = (result_grant == 2'b01 && result0_slot == 4'(s)) || (result_grant == 2'b10 && result1_slot == 4'(s));
     assign vector_slot = slot_valid_q[s] & ~slot_clear[s] & ~slot_mask[s];
-    assign match_a_next[s] = vector_slot & (slot_dst[s] == iss_src_a_q) & ~granted_now;
-    assign match_b_next[s] = vector_slot & (slot_dst[s] == iss_src_b_q) & ~granted_now;
-    assign match_c_next[s] = vector_slot & (slot_dst[s] == iss_src_c_q) & ~granted_now;
+    assign match_a_next[s] = vector_slot & (slot_dst[s] == iss_src_a_q);
+    assign match_b_next[s] = vector_slot & (slot_dst[s] == iss_src_b_q);
+    assign match_c_next[s] = vector_slot & (slot_dst[s] == iss_src_c_q);
   end
 
   // register the C2 stage
@@ -393,10 +393,17 @@ module vrf_issue
 
   // register the slot-match vectors of the sources that are read
   always_ff @(posedge clk) begin
-    match_a <= {SLOTS{c1_good & c1_reads_ab}} & match_a_next;
-    match_b <= {SLOTS{c1_good & c1_reads_ab}} & match_b_next;
-    match_c <= {SLOTS{c1_good & c1_reads_c}} & match_c_next;
+    match_a_q <= {SLOTS{c1_good & c1_reads_ab}} & match_a_next;
+    match_b_q <= {SLOTS{c1_good & c1_reads_ab}} & match_b_next;
+    match_c_q <= {SLOTS{c1_good & c1_reads_c}} & match_c_next;
   end
+
+  // Leave out in C2 the slot that this edge clears, whose result was at the pins in C1. It is free
+  // from C2, so a grant on it there is dropped and must select no merge-now operand. The clear
+  // comes from registers, so the result pins' path to the selects is unchanged.
+  assign match_a = match_a_q & ~slot_clear;
+  assign match_b = match_b_q & ~slot_clear;
+  assign match_c = match_c_q & ~slot_clear;
 
   // register the C3 stage
   always_ff @(posedge clk) begin
