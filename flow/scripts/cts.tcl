@@ -552,6 +552,7 @@ puts "clock slew: [llength [clock_slew_drivers]] clock nets with a pin over $clo
 # latest registers at ss gets a buffer in front of it, for a few rounds.
 set target ""
 set balance_buffers 0
+set clock_balance_step 24
 for {set round 1} {$round <= $clock_balance_rounds} {incr round} {
   estimate_parasitics -placement
   sta::worst_slack -max
@@ -590,12 +591,19 @@ for {set round 1} {$round <= $clock_balance_rounds} {incr round} {
   if {$target eq ""} {
     set target [lindex $latencies [expr {int(0.95 * ([llength $latencies] - 1))}]]
   }
+  # A group takes one buffer for each clock_balance_step ps that it lacks, at least one. With one
+  # buffer a round, the clock gates upsized for slew stayed up to 97 ps early after four rounds
+  # (run R43).
   set added 0
   dict for {head values} $groups {
     set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-    if {$target - $mean > $clock_balance_tolerance} {
-      add_buffer $clock_balance_buffer clkbal_${round}_$added [$head getNet] [list $head] {*}[pin_center $head]
-      incr added
+    set lack [expr {$target - $mean}]
+    if {$lack > $clock_balance_tolerance} {
+      set count [expr {max(1, int(($lack - $clock_balance_tolerance) / $clock_balance_step))}]
+      for {set index 0} {$index < $count} {incr index} {
+        add_buffer $clock_balance_buffer clkbal_${round}_$added [$head getNet] [list $head] {*}[pin_center $head]
+        incr added
+      }
     }
   }
   puts [format "balance round %d: %d groups, registers %.1f to %.1f ps at ss, target %.1f, %d buffers added" \
