@@ -119,9 +119,11 @@ C3    selects and merge-state writes drive the   operand mux, output register at
 C4    ``operand_valid``                          operands on the south pins               predicate and flags on the pins
 ===== ========================================== ======================================== =====================================
 
-Merge-now select. The slot-match vector leaves out every slot that is free in C2: the slot that
-the registered grant clears at edge 2 and the slot granted at the result pins in C1. A grant on
-such a slot in C2 is dropped, so it must select no merge-now operand.
+Merge-now select. The slot-match vector leaves out every slot that is free in C2. The slot whose
+registered grant clears it at edge 2 is left out as the vector is formed in C1. The slot granted
+at the result pins in C1, which its registered grant clears at edge 3, is taken out in C2 by that
+registered grant, so the result pins' path to the selects is unchanged. A grant on such a slot in
+C2 is dropped, so it must select no merge-now operand.
 
 Execution write. In R0 the top selects the granted bus and registers data and slot at edge R0+1.
 In R1 each lane reads its merge state by slot and forms ``result & be | keep``. That value is the
