@@ -291,11 +291,13 @@ hold slack through the pin, with the sign reversed. The least of these over the 
 corners, rounded down to 10 ps, is the group's minimum output delay.
 
 The figures below are from run R21, on the top of run R18, except for the read rows, read
-enables and write strobes. Since runs R23 and R28 each lane's rows, enables and strobes come
-from registers of the top beside its pins, where R21 measured them through the issue logic and
-about 150 um of wire (77.4 ps and 56.8 ps at ff). They take -20 ps, the figure of the other groups
-whose drivers are registers beside the pins (``res_data``, ``ld_data``, ``dbg_wdata``), until
-they are measured on a routed top of the current RTL. The fast corner binds at every group. An input's figure is its earliest arrival against the mean, and an output's the latest
+enables, write strobes and load data. Since runs R23 and R28 each lane's rows, enables and
+strobes come from registers of the top beside its pins, where R21 measured them through the
+issue logic and about 150 um of wire (77.4 ps and 56.8 ps at ff). Their figures, and the load
+data's, are from run R43's top at global routing, on estimated wires and lane views written from
+the lane's tree stage (lane latency 315.4 ps at ff and 494.8 ps at ss, mask 173.9 ps and 271.8
+ps). On that top every other group arrives at or after its minimum. The figures have to be
+confirmed on a routed and extracted top. The fast corner binds at every group. An input's figure is its earliest arrival against the mean, and an output's the latest
 time that the top's receivers need it by.
 
 .. list-table::
@@ -311,9 +313,9 @@ time that the top's receivers need it by.
    * - lane
      - ``rd_row_*``, ``rd_en_*``
      - in
-     - see below
-     - see below
-     - -20 ps
+     - 24.4 ps
+     - 50.9 ps
+     - 20 ps
      - ``read_earliest``
    * - lane
      - ``sel_exec_*``, ``sel_load_*``
@@ -360,9 +362,9 @@ time that the top's receivers need it by.
    * - lane
      - ``ld_data``
      - in
-     - -13.1 ps
-     - 2.5 ps
-     - -20 ps
+     - -39.2 ps
+     - -9.7 ps
+     - -40 ps
      - ``load_data_earliest``
    * - lane
      - ``ld_slot``
@@ -374,9 +376,9 @@ time that the top's receivers need it by.
    * - lane
      - ``wr_even_*``, ``wr_odd_*``
      - in
-     - see below
-     - see below
-     - -20 ps
+     - 55.5 ps
+     - 122.4 ps
+     - 50 ps
      - ``write_earliest``
    * - lane
      - ``dbg_wdata``

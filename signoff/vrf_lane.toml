@@ -40,7 +40,7 @@ output_pct = [0.0, 40.0]
 [[timing.port]]
 name = ["rd_row_*", "rd_en_*"]
 modes = ["func"]
-input_ns = [-0.02, 0.40]
+input_ns = [0.02, 0.40]
 
 [[timing.port]]
 name = ["sel_exec_*", "sel_load_*"]
@@ -63,9 +63,14 @@ modes = ["func"]
 input_ns = [0.11, 0.32]
 
 [[timing.port]]
-name = ["res_data", "ld_data"]
+name = ["res_data"]
 modes = ["func"]
 input_ns = [-0.02, 0.16]
+
+[[timing.port]]
+name = ["ld_data"]
+modes = ["func"]
+input_ns = [-0.04, 0.16]
 
 [[timing.port]]
 name = ["res_slot"]
@@ -80,7 +85,7 @@ input_ns = [0.07, 0.33]
 [[timing.port]]
 name = ["wr_even_*", "wr_odd_*"]
 modes = ["func"]
-input_ns = [-0.02, 0.33]
+input_ns = [0.05, 0.33]
 
 [[timing.port]]
 name = ["dbg_wdata"]
@@ -105,7 +110,7 @@ output_pct = [0.3, 40.0]
 [[timing.port]]
 name = ["rd_row_*", "rd_en_*"]
 modes = ["shift"]
-input_ns = [0.07, 4.0]
+input_ns = [0.02, 4.0]
 
 [[timing.port]]
 name = ["sel_exec_*", "sel_load_*"]
@@ -128,9 +133,14 @@ modes = ["shift"]
 input_ns = [0.11, 4.0]
 
 [[timing.port]]
-name = ["res_data", "ld_data"]
+name = ["res_data"]
 modes = ["shift"]
 input_ns = [-0.02, 4.0]
+
+[[timing.port]]
+name = ["ld_data"]
+modes = ["shift"]
+input_ns = [-0.04, 4.0]
 
 [[timing.port]]
 name = ["res_slot"]

@@ -7,7 +7,7 @@
 # file after their maximum delays. Both set 'outside' first.
 
 # read rows and banks (C1)
-set read_earliest -20
+set read_earliest 20
 set_input_delay {*}$outside -min $read_earliest [get_ports {rd_row_* rd_en_*}]
 
 # operand selects (C3)
@@ -31,13 +31,13 @@ set result_slot_earliest 20
 set_input_delay {*}$outside -min $result_slot_earliest [get_ports res_slot*]
 
 # registered load (L1)
-set load_data_earliest -20
+set load_data_earliest -40
 set_input_delay {*}$outside -min $load_data_earliest [get_ports ld_data*]
 set load_slot_earliest 70
 set_input_delay {*}$outside -min $load_slot_earliest [get_ports ld_slot*]
 
 # bank writes (W)
-set write_earliest -20
+set write_earliest 50
 set_input_delay {*}$outside -min $write_earliest [get_ports {wr_even_* wr_odd_*}]
 set debug_data_earliest -20
 set_input_delay {*}$outside -min $debug_data_earliest [get_ports dbg_wdata*]
