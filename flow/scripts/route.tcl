@@ -106,17 +106,22 @@ if {$route_step eq "global"} {
       on $pin_edge_strip_layers for global routing"
   }
 
-  global_route -congestion_report_file $congestion_report -allow_congestion -verbose
-  set overflow 0
-  if {[file exists $congestion_report]} {
-    set handle [open $congestion_report]
-    set overflow [regexp -all -line {^violation type} [read $handle]]
-    close $handle
+  # route every net, and stop on any overflow
+  proc route_globally {report} {
+    file delete $report
+    global_route -congestion_report_file $report -allow_congestion -verbose
+    set overflow 0
+    if {[file exists $report]} {
+      set handle [open $report]
+      set overflow [regexp -all -line {^violation type} [read $handle]]
+      close $handle
+    }
+    if {$overflow} {
+      error "global routing overflows in $overflow places, see $report"
+    }
+    puts "global routing has no overflow"
   }
-  if {$overflow} {
-    error "global routing overflows in $overflow places, see $congestion_report"
-  }
-  puts "global routing has no overflow"
+  route_globally $congestion_report
 
   # repair with the global routes' parasitics
   estimate_parasitics -global_routing
@@ -236,12 +241,13 @@ if {$route_step eq "global"} {
     -fields {slew cap input_pins fanout} -digits 1 > $report_dir/global_hold_ff.rpt
   report_correlation global
 
-  # legalize the new cells and route their nets again
+  # Legalize the new cells and route every net again. Routed incrementally, the nets of the
+  # lane's repair and of the cells that legalization moved ended with congestion (GRT-0116, run
+  # R43), where a full route of the same placement had no overflow.
   if {$repair_cells} {
-    global_route -start_incremental
     global_connect
     detailed_placement
-    global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
+    route_globally $report_dir/congestion_repair.rpt
     estimate_parasitics -global_routing
   }
 
