@@ -7,9 +7,10 @@ the block in the core. It gives the outline, the pins, the clocks, resets, power
 you must provide around the block, and the views that you take from it. The behaviour at the
 ports is in :doc:`interface`, and the floorplan inside the block in :doc:`floorplan`.
 
-The block is not signed off yet. Every figure below names the run that made it. The partitions'
-figures are those of their final stages (run R38), and the top's still those of runs R18 and
-R25, since the top has no final stage on the final partitions yet. Figures that rest on the
+The block is not signed off yet. Every figure below names the run that made it. The mask's
+figures are those of its final stage of run R43, the lane's those of its final stage of run R38
+(the lane has no final stage on the current flow), and the top's still those of runs R18 and R25,
+since the top has no final stage on the current RTL. Figures that rest on the
 register-file macro's typical-only timing and power view are estimates, and are marked so.
 
 Outline and orientation
@@ -173,7 +174,7 @@ Power on the sustained workload at the typical corner, from each level's sign-of
 Level               Power             Of which macros      Static drop VDD / VSS
 =================== ================= ==================== ===========================
 ``vrf_lane``, each  99.6 mW (R38)     89.8 mW (estimate)   0.544% / 0.551% (R38)
-``vrf_mask``        7.1 mW (R38)      \-                   0.20% at most (R38)
+``vrf_mask``        7.2 mW (R43)      \-                   0.16% / 0.21% (R43)
 ``vrf_top`` own     8.7 mW (R18)      \-                   3.15% / 3.17% (R18)
 Block               409.9 mW (R18)    359.1 mW (estimate)  \-
 =================== ================= ==================== ===========================
@@ -199,7 +200,7 @@ Chains        Level                 Clock       Length (flip-flops)
 0 to 9        ``vrf_top``           ``clk``     190 to 191 (R18)
 10            ``vrf_top``           ``dbg_clk`` 146 (R18)
 11 to 138     ``vrf_lane``, 32 each ``clk``     216 to 217 (R39, final stage of R38)
-139 to 166    ``vrf_mask``          ``clk``     181 to 182 (R39, final stage of R38)
+139 to 166    ``vrf_mask``          ``clk``     181 to 182 (R43, final stage)
 ============= ===================== =========== =========================================
 
 The 34,805 scan flops of the assembled routed netlists shift a pattern through all 167 chains in
@@ -254,14 +255,13 @@ The extraction rules of the platform have one corner, so the three SPEF files of
 same values.
 
 The views were last written from these databases. They are not release views, because the
-block is not signed off and the top has no final stage on the final partitions.
+block is not signed off and the top has no final stage on the current RTL.
 
 ========== ================================== ============================ ==================
 Level      Database                           Parasitics                   Constraints
 ========== ================================== ============================ ==================
 vrf_lane   final stage, run R38 (R39 views)   sign-off extraction (R38)    ``vrf_lane.views.sdc``
-vrf_mask   final stage, signed off, run R38   sign-off extraction (R38)    ``vrf_mask.views.sdc``
-           (R39 views)
+vrf_mask   final stage, signed off, run R43   sign-off extraction (R43)    ``vrf_mask.views.sdc``
 vrf_top    routed and filled, run R18         sign-off extraction (R18)    ``vrf_top.views.sdc``
 ========== ================================== ============================ ==================
 

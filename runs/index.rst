@@ -171,6 +171,17 @@ R39   trial     vrf_top    ECO          -20.7     -2093.0  \-         0        5
 R40   trial     vrf_lane   IR probe     \-        \-       \-         \-       \-     \-          r40_lane_ir_cause
 R41   trial     vrf_lane   detail route \-        \-       \-         0        5      \-          r41_lane_stack_drop
 R42   trial     vrf_lane   ECO          +0.7      0        +0.0       0        0      \-          r42_lane_hold_step
+R43   260f041   vrf_lane   clock tree   -6.1      -12.3    -22.4      \-       \-     \-          r43_rebuild_clock_slew
+R43   87e520a   vrf_lane   clock tree   -3.8      -9.4     -8.5       \-       \-     \-          r43_rebuild_clock_slew
+R43   87e520a   vrf_lane   global route \-        \-       -18.6      \-       \-     \-          r43_rebuild_clock_slew
+R43   trial     vrf_lane   global route \-        \-       \-         0        \-     \-          r43_rebuild_clock_slew
+R43   87e520a   vrf_mask   clock tree   +47.0     0        -1.4       \-       \-     \-          r43_rebuild_clock_slew
+R43   87e520a   vrf_mask   detail route \-        \-       \-         0        0      \-          r43_rebuild_clock_slew
+R43   87e520a   vrf_mask   ECO          +19.6     0        +4.5       0        0      \-          r43_rebuild_clock_slew
+R43   87e520a   vrf_mask   sign-off     +19.6     \-       +4.5       \-       0      4,010.9     r43_rebuild_clock_slew
+R43   e0b6167   vrf_top    place        \-        \-       \-         \-       \-     2,029.5     r43_rebuild_clock_slew
+R43   e0b6167   vrf_top    clock tree   -154.8    -5876.6  +0.1       \-       \-     \-          r43_rebuild_clock_slew
+R43   e0b6167   vrf_top    global route -248.9    -3880.1  0.0        0        \-     \-          r43_rebuild_clock_slew
 ===== ========= ========== ============ ========= ======== ========== ======== ====== =========== ==========
 
 Areas are placed standard-cell area without macros, taps or fill. Rows marked ``trial`` ran
@@ -200,3 +211,5 @@ without ECO repair; the partitions' rounds 2 on ran with the stack dropping as i
 during the run (see the record). R31's mask ECO and sign-off ran outside ``make`` after its routing stage failed on one marker (see the record), and the lane's global route is that of its first route, which was stopped in its second round of detailed routing. R32 the top's tree and global route on the placement of commit 34a6630 with R27's views; its first row is that commit's own global route. R33's bench row is the sign-off bench of its record. R34's top detailed route is that of the top's stages of R32 on R27's partition views (``VIEW_DIR``), with setup and hold read by its ECO on the routed wires before repair; the ECO trial ran outside ``make`` on R27's lane views and this run's mask views and routed to 0 markers in three rounds, and its sign-off trial ran the layout checks on a copy of the top's configuration that names R27's lane. R34's lane detailed route is the count after its second round; its third stood at 183 when it was stopped. The lane's global-route trial derated M3 by 0.20 and overflowed. R35 the lane's tree and global route on R34's placement outside ``make``, with the scan chains stitched again after the tree at a cost of 2 um for each ps of expected hold miss. R36's lane detailed route gives the setup and hold that its ECO read on the routed wires before repair, and its ECO row the markers after the ECO's fourth round of routes, when it was stopped (no timing after repair was written). R36's top trials ran the tree stage outside ``make`` on R34's placement and R27's partition views: the first with HB4xp67 delay chains (and branch drivers moved toward their loads), the second with the branch drivers moved only; neither was kept. R37's lane detailed route gives the timing that its ECO read on the routed wires before repair. Its ECO rows ran under ``make`` on commits between those named, each stopped or failed and followed by the next: every HB cell; HB1xp67 only; setup paths kept from the hold repair with hold buffers at the loads (count after five rounds of routes); the M5 closure of the whole edge strips (count after two rounds); the M5 closure beside the wires already there (count after round 1, when it was stopped); the same with the marked nets' wires given no place (commit 0c16493, count after six rounds, when the stage failed); the rows without timing stopped before the ECO's report. R37's top rows ran under ``make`` on views of the lane written from its global route outside the repository (``VIEW_DIR``) and R34's mask views. R38's lane ECO rows ran by hand outside ``make`` on copies of R37's routed lane, each with a copy of the ECO script: the nearer M5 via track closed (count after round 1, stopped); both tracks closed; with the untouched wires kept as well (count after five rounds, stopped); the committed ECO (commit 33fe2b7's code, eight threads), whose outputs were put into the build folder under the stage's own stamp; a second pass of the ECO on the committed one's routes; the threshold step (commit 76ecf45's code) on the committed ECO's routes, put into the build folder the same way (its two earlier trials timed nets whose wires the swap had dropped, and have no row). Its final rows ran under ``make``; the sign-off row of 33fe2b7 is the run on the pending list without the rows that the first run found passing, and the last sign-off row is the run on the threshold step's final stage; the mask's sign-off ran on its ECO's files of this run.
 
 R39's first top row is the threshold step tried on a copy of R37's routed top before any ECO; its ECO row ran under ``make`` on R37's top stages (``VIEW_DIR``, the lane's views from its global route) and the final partitions' views, with setup from the repair on the global-route estimate and the markers of round 1 (round 2 held at 58 for four iterations and was stopped); its trial row is the same ECO outside ``make`` with a hold margin of 0 ps, stopped at the start of round 2. R40 probed the lane's IR drop on copies of R38's final stage outside the flow. R41's lane detailed route ran by hand outside ``make`` on four threads from the global route of the current flow with the stack drop of ``flow/trials/stack_drop``, and was stopped as its fourth round started; the count is round 3's. R42 ran the hold step of ``flow/trials/lane_hold`` by hand on R38's ECO database; its routes ended without markers but failed the step's check of untouched wires.
+
+R43 rebuilt every level from empty under ``make``. Its first lane tree row is the tree stage before its clock-slew step; its second lane global-route row is a copy of the stage outside ``make`` that routes every net again after the repair (no overflow). Its lane rows ran on hold budgets that the run then changed. The top ran on lane views written from the lane's tree stage and mask views from the mask's global route (``VIEW_DIR``), with estimated wires; its place row is the second form of the merge-now mend. The lane's global-route row is its repair's hold; the stage failed on congestion.

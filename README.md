@@ -8,12 +8,21 @@ result and load return as a merge under the byte enables of its operation.
 
 ![Routed top level with its five partitions (run R34 trial, with the lanes of run R27)](runs/vrf_top_route.png)
 
-The design is **not signed off**, and release 1.0 has not been made. The mask partition signs off, and the lane's sign-off on its final stage leaves three classes open (hold on one scan link, static IR drop and port-register skew). The top has been routed on the final partitions' pins and its ECO started on their final views (run R39), but it has no final stage, sign-off, flat timing or hand-off views on them yet, so no `make signoff` run has given the figures below as one release. Every open item stands in `signoff/pending` with its best figure and cause.
+The design is **not signed off**, and release 1.0 has not been made. Run R43 rebuilt every level
+from empty under `make` on the current RTL and flow. The mask partition signs off on it
+(`SIGNOFF PASS`). The lane stopped in global routing, whose repair's incremental route ended with
+congestion (the routing stage now routes every net again after its repair, commit `6203cd0`), and
+the top ran to global routing on lane views written from the lane's tree stage. So the lane and
+the top have no final stage, sign-off, flat timing or hand-off views on the current RTL and flow,
+and their layout figures below come from earlier runs. Every open item stands in
+`signoff/pending`, keyed to the sign-off items that it covers, with its best figure and cause.
 
-The RTL is frozen at commit `413d3a7`. Four changes have been made since, all in the top's debug
-access and each with the report that asked for it in the specification's changes from the first
-plan (`94c4581`, `9bc1dd4`, `944638d`, `8c7fc4d`). The partitions' RTL is unchanged since the
-freeze.
+The RTL is frozen at commit `413d3a7`. Changes since, all in the top and each with the report
+that asked for it in the specification's changes from the first plan: `94c4581`, `9bc1dd4`,
+`944638d`, `8c7fc4d`, and the mends of run R43 (a debug access beside a result of its register
+at the pins in the access cycle waits and is made again, `0de7345`; the merge-now select leaves
+out the slot that its registered grant clears, `e0b6167`). The partitions' RTL is unchanged since
+the freeze.
 
 ## Targets and results
 
@@ -23,44 +32,47 @@ estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Sign-off verdict | `SIGNOFF PASS` at every level | mask PASS, 27 checks passed; lane OPEN (ir, slack, clocks), 25 passed; top not run on the final partitions (its last sign-off, R34's trial on R27's lanes, passed routing, LVS, grid, power and corners) | R38 `da163a1`, R34, R39 `8c2e1de` |
-| Core clock, setup at SS with OCV | 1.111 ns | mask +24.6 ps, lane +0.6 ps, met; top -77.2 ps on its routed wires before its ECO, -20.7 ps after the ECO's repair on `scan_out[46]` (func bound of one period on an unsampled scan output), routes stopped | R38 `da163a1`, R34, R39 `8c2e1de` |
-| Hold at SS and FF, 8 ps uncertainty | met | mask +2.8 ps at ff, met; lane -1.7 ps at ff on one scan link (3 endpoints); top -16.0 ps at ff before its ECO | R38 `da163a1`, R34, R39 `8c2e1de` |
+| Sign-off verdict | `SIGNOFF PASS` at every level | mask PASS, 28 checks passed; lane FAIL, no final stage on the current flow (R38's final stage ended OPEN on ir, slack and clocks); top not run on the current RTL | R43 `87e520a`, R38 |
+| Core clock, setup at SS with OCV | 1.111 ns | mask +19.6 ps; lane +0.6 ps on R38's final stage; top -248.9 ps at global routing (lanes' scan outputs against their functional bound) | R43 `87e520a`, R38, R43 `e0b6167` |
+| Hold at SS and FF, 8 ps uncertainty | met | mask +4.5 ps at ff; lane -1.7 ps at ff on one scan link (R38); top 0.0 ps at ff at global routing | R43 `87e520a`, R38, R43 |
 | Throughput | one operation a cycle | `ops_per_cycle` 1.000 on the sustained workload, at D = 3, 4, 5 and 6 | R12, R33 |
 | Operand latency | at the south edge by C4 | C4, checked on every bundle by the testbench | R02, R33 |
 | Result to dependent | next cycle, merged | merge-now path, checked at every bypass distance | R02, R33 |
-| Outline (goal `die_area_um2`) | lane 71.712 x 162.54 um, mask 37.152 x 162.54 um, die 375.84 x 187.92 um | as specified at every level | R38 `da163a1` |
-| Size | about 114,000 cells, 48 macros | routed: lane 25,818 cells (4 copies), mask 24,357, top 27,179 instances in its routed database with taps, before its ECO; 48 macros | R38 `da163a1`, R34, R39 `8c2e1de` |
-| Utilization | lanes 56%, mask 60% at the start | final: lane 64.9%, mask 67.2% | R38 `da163a1` |
+| Outline (goal `die_area_um2`) | lane 71.712 x 162.54 um, mask 37.152 x 162.54 um, die 375.84 x 187.92 um | as specified at every level | R38, R43 |
+| Size | about 114,000 cells, 48 macros | mask 24,425 cells routed (R43); lane 25,818 cells (R38); 48 macros | R43 `87e520a`, R38 |
+| Utilization | lanes 56%, mask 60% at the start | final: mask 67.4% (R43), lane 64.9% (R38) | R43 `87e520a`, R38 |
 | Channels | at most 10 um | 8.64 um | R10 |
-| Scan chains | at most 250 flops | lane 216 to 217, mask 181 to 182, top 181 to 217 on `clk` and 146 on `dbg_clk`; all 167 chains shift on the routed netlists | R18 |
-| SLVT share | at most 28% of cells | lane 0.10% (26 of 25,818 cells), mask 0.00% | R39 on R38's final stages |
-| Line and branch coverage | 90%, in CI | 100% and 100% at every level | R33, R38 `da163a1` |
-| Mutants caught | 85%, and 70% of control mutants | lane 93.3%, mask 100%, top 100% and 100% | R33, R38 `da163a1` |
+| Scan chains | at most 250 flops | mask 28 chains of 181 to 182, all 5,081 scan flops on a chain (R43); lane 216 to 217 (R38); all 167 chains shifted on R18's routed netlists | R43, R38, R18 |
+| SLVT share | at most 28% of cells | mask 0.00% (R43); lane 0.10% (R38) | R43, R38 |
+| Line and branch coverage | 90%, in CI | 100% and 100% at every level | R43 `e0b6167`, R38 |
+| Mutants caught | 85%, and 70% of control mutants | mask 100% and 95%, top passes (2 of 2 items); lane 93.3% (R38) | R43, R38 |
 | Resets | each alone and both at minimum length, in every cycle of a transfer between the clocks | `reset_cross` and `resets` from random starts, requests around each reset in traffic, transfers in the first cycle of `rst_n`, four-state check through each reset | R26, R33 |
-| Clock-pin slew at registers | 60 ps at TT | lane 37.3 ps, mask 44.7 ps; the own check of every tree pin: mask 51.9 ps, lane 144.4 ps at `clkbuf_0_clk/A` (77 of 9,230 pins over 60 ps) | R38 `da163a1`, R31 |
-| Port-register skew | 55.6 ps from the mean at SS | mask 22.1 ps; lane 73.5 ps on 12 of 5,276 port registers | R38 `da163a1` |
-| Static IR drop | 2% per rail, 0.4% a partition, 1.6% the top | mask 0.20%; lane 0.544% on VDD and 0.551% on VSS (cause: supply stacks dropped by detailed routing, 0.329% and 0.321% with them back on a copy); top 0.95% and 0.63% on R27's lanes | R38 `da163a1`, R40, R34 |
-| Routing, DRC, LVS | clean | lane and mask: no router marker, DRC and LVS pass; top: routed to 0 markers in three rounds (R37), its ECO's routes stopped at 58 markers after round 1 (50 with half the hold buffers), all in the north strip above the mask | R38 `da163a1`, R34, R39 `8c2e1de` |
-| Power at TT on the workload | estimate | lane 99.6 mW each (89.8 mW of macros), mask 7.1 mW | R38 `da163a1` |
-| Flat timing | SS and FF, every mode | not run on the final partitions; on R16 to R18's routed levels func setup -193.1 ps at ss on a path that the RTL change of R23 takes off, hold -11.6 ps at ss and -18.0 ps at ff | R18, R23, R25 |
-| Hand-off views | `make views` | partition views (LEF, Liberty at SS, TT, FF, GDS, netlist, SPEF, SDC, pin tables) written and checked from the final stages; the top's views need its final stage | R39 |
+| Clock-pin slew at registers | 60 ps at TT | mask 47.0 ps at tt (R43); the own check of every tree pin at every corner against the SDCs' limits: mask 63.1 ps at ss on 3 pins over 62 ps (47.0 ps at tt); lane's tree stage leaves 7 nets over 62 ps at ss | R43 `87e520a` |
+| Port-register skew | 55.6 ps from the mean at SS | mask 20.2 ps (R43); lane 73.5 ps on 12 of 5,276 port registers (R38) | R43 `87e520a`, R38 |
+| Static IR drop | 2% per rail, 0.4% a partition, 1.6% the top | mask 0.163% on VDD and 0.206% on VSS (R43); lane 0.544% and 0.551% on R38 (0.33% and 0.32% in R41's probe with the stack rule that the flow now carries); top 0.95% and 0.63% on R27's lanes | R43, R38, R41, R34 |
+| Routing, DRC, LVS | clean | mask: no router marker, DRC and LVS pass (R43); lane: R38's passed; top: not routed on the current RTL | R43 `87e520a`, R38 |
+| Power at TT on the workload | estimate | mask 7.2 mW (R43); lane 99.6 mW each (89.8 mW of macros) on R38 | R43 `87e520a`, R38 |
+| Flat timing | SS and FF, every mode | not run on the current RTL; on R16 to R18's routed levels func setup -193.1 ps at ss on a path that the RTL change of R23 takes off | R18, R23 |
+| Hand-off views | `make views` | mask views written from R43's final stage and sign-off's extraction; lane and top views need their final stages | R43 |
 
 ## Closed and open
 
-Closed: the mask partition (every check passes), and for the lane its routing, LVS, DRC,
-electrical checks and setup, its outline and its utilization. The classes that stay open are
-listed in `signoff/pending` with their best figure and cause:
+Closed: the mask partition, every check of it passing on run R43. The items that stay open are
+listed in `signoff/pending`:
 
 | Item | Best figure | Cause and next step |
 |---|---|---|
-| `vrf_lane:slack` | hold -1.7 ps at ff, 3 endpoints (R38) | the ECO's routes take 1.7 ps from three scan links that the repair left at 0 on its estimate; a hold step on the routed ECO database mends them but its routes move 74 untouched wires (R42 trial) |
-| `vrf_lane:clocks` | 73.5 ps against 55.6 ps, 12 port registers (R38) | port registers on the channel mouths' leaves; build their leaves to the bound |
-| `vrf_lane:ir` | 0.544% and 0.551% against 0.4% (R38) | supply stacks dropped by detailed routing in the hi mouth (R40); keeping the stack that a rail end needs leaves no rail end beyond the strap pitch and reads 0.33% in the probe (R41 trial, route at 5 markers, not through its ECO) |
-| `clock_slew` (own check) | lane 144.4 ps at tt on tree pins (R38) | ICGx1-driven clock nets that the ECO does not size |
-| `vrf_top:slack`, `:electrical`, `:levels` | top ECO -20.7 ps setup after repair, 253 slew pins before it (R39) | the ECO's routes stop at 50 to 58 markers in the north strip above the mask; hold at the strip's port registers by clock arrival rather than buffers; the scan outputs' functional bound |
-| `flat_timing`, `view_agreement`, `ir_shares` | R18, R25, R34 figures | need the top's final stage on the final partitions |
-| `vrf_top:drc` | 792 M4.W.3 in R18's lane columns, legal alone since R22 | to be confirmed by the top's DRC on its final stage |
+| `vrf_lane:slack:hold/*/FF` | -1.7 ps at ff, 3 endpoints (R38) | no final stage of the lane on the current flow (R43 stopped in global routing); run the lane again on R43's hold budgets and the routing stage's full route after repair |
+| `vrf_lane:clocks:port_skew/*/SS/clk` | 73.5 ps against 55.6 ps (R38) | port registers on the channel mouths' leaves; R43's tree stage reads 59.0 ps of skew at ss |
+| `vrf_lane:ir:drop/*` | 0.544% and 0.551% against 0.4% (R38) | supply stacks dropped by detailed routing (R40); the routing stage keeps them since R43 (probe 0.33%) |
+| `vrf_top:slack:*`, `vrf_top:electrical:slew/*`, `vrf_top:levels:vrf_lane` | -248.9 ps at ss at global routing (R43) | the lanes' scan outputs against their functional bound after the lane's latency grew with its port repeaters; the debug core's new terms from the result pins (-30.2 to -37.4 ps on estimates); load_valid into the load entries' gates |
+| `vrf_top:drc:deck` | 792 M4.W.3 in R18's lane columns, legal alone since R22 | to be confirmed by the top's DRC on its final stage |
+| `clock_slew` (own check) | mask 63.1 ps at ss on 3 pins (R43) | an ICGx5 gate copy at the top of its ladder; the lane's register tree keeps 7 nets over 62 ps at ss |
+| `hold_budgets` (own) | lane `ld_data` -39.2 ps at ff (R43) | budgets taken from the top's global route with estimated wires; to be confirmed on a routed top |
+| `flat_timing`, `view_agreement`, `ir_shares` | R18, R25, R38 figures | need the lane's and top's final stages |
+
+The patch `flow/trials/lane_hold/eco_hold_step.diff` (run R42) applies to `flow/scripts/eco.tcl`
+and `flow/scripts/eco.sh` at commit `2492f54`. It is not part of the flow or CI.
 
 ## Using the repository
 
