@@ -116,7 +116,9 @@ Setup is +19.6 ps at ss and hold +4.5 ps at ff, 24,425 cells, 67.4% utilization,
 own checks on it: SLVT 0.00%, every one of 5,081 scan flops on a chain; clock slew at every
 corner fails at ss (63.1 ps at ``g_reg[33].value[26]_reg/CLK``, 3 of 6,955 pins over 62 ps) and
 passes at tt (47.0 ps) and ff (43.9 ps). Its hand-off views were written from the final stage and
-sign-off's extraction.
+sign-off's extraction (``make -f flow/views.mk``, the mask's targets), and pass their check
+(``check_views.py``) and the pin table's (305 pins as in ``doc/pins/vrf_mask.txt``). The shift
+simulation of the scan chains was not run on it.
 
 Top
 ---
