@@ -175,6 +175,9 @@ R43   260f041   vrf_lane   clock tree   -6.1      -12.3    -22.4      \-       \
 R43   87e520a   vrf_lane   clock tree   -3.8      -9.4     -8.5       \-       \-     \-          r43_rebuild_clock_slew
 R43   87e520a   vrf_lane   global route \-        \-       -18.6      \-       \-     \-          r43_rebuild_clock_slew
 R43   trial     vrf_lane   global route \-        \-       \-         0        \-     \-          r43_rebuild_clock_slew
+R43   5ba5c48   vrf_lane   clock tree   -3.8      -5.2     -3.5       \-       \-     \-          r43_rebuild_clock_slew
+R43   6203cd0   vrf_lane   global route +0.9      \-       -21.6      0        \-     \-          r43_rebuild_clock_slew
+R43   trial     vrf_lane   detail route \-        \-       \-         0        1998   \-          r43_rebuild_clock_slew
 R43   87e520a   vrf_mask   clock tree   +47.0     0        -1.4       \-       \-     \-          r43_rebuild_clock_slew
 R43   87e520a   vrf_mask   detail route \-        \-       \-         0        0      \-          r43_rebuild_clock_slew
 R43   87e520a   vrf_mask   ECO          +19.6     0        +4.5       0        0      \-          r43_rebuild_clock_slew
@@ -212,4 +215,4 @@ during the run (see the record). R31's mask ECO and sign-off ran outside ``make`
 
 R39's first top row is the threshold step tried on a copy of R37's routed top before any ECO; its ECO row ran under ``make`` on R37's top stages (``VIEW_DIR``, the lane's views from its global route) and the final partitions' views, with setup from the repair on the global-route estimate and the markers of round 1 (round 2 held at 58 for four iterations and was stopped); its trial row is the same ECO outside ``make`` with a hold margin of 0 ps, stopped at the start of round 2. R40 probed the lane's IR drop on copies of R38's final stage outside the flow. R41's lane detailed route ran by hand outside ``make`` on four threads from the global route of the current flow with the stack drop of ``flow/trials/stack_drop``, and was stopped as its fourth round started; the count is round 3's. R42 ran the hold step of ``flow/trials/lane_hold`` by hand on R38's ECO database; its routes ended without markers but failed the step's check of untouched wires.
 
-R43 rebuilt every level from empty under ``make``. Its first lane tree row is the tree stage before its clock-slew step; its second lane global-route row is a copy of the stage outside ``make`` that routes every net again after the repair (no overflow). Its lane rows ran on hold budgets that the run then changed. The top ran on lane views written from the lane's tree stage and mask views from the mask's global route (``VIEW_DIR``), with estimated wires; its place row is the second form of the merge-now mend. The lane's global-route row is its repair's hold; the stage failed on congestion.
+R43 rebuilt every level from empty under ``make``. Its first lane tree row is the tree stage before its clock-slew step; its second lane global-route row is a copy of the stage outside ``make`` that routes every net again after the repair (no overflow). Its lane rows up to the trials ran on hold budgets that the run then changed; the rows at ``5ba5c48`` and ``6203cd0`` ran on the new ones, and the detailed-route trial, stopped in round 1, on the copy with the earlier budgets. The top ran on lane views written from the lane's tree stage and mask views from the mask's global route (``VIEW_DIR``), with estimated wires; its place row is the second form of the merge-now mend. The lane's global-route row is its repair's hold; the stage failed on congestion.

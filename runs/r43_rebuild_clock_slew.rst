@@ -88,6 +88,19 @@ stage now routes every net again after its repair (commit ``6203cd0``, made afte
 run, whose routing rounds read the same script, had ended). The lane's detailed routing was then
 started by hand on the copy, with the routing script of the copy.
 
+The lane then ran again under ``make`` at commit ``6203cd0`` on the hold budgets below, from its
+floorplan (whose output was unchanged) through global routing. The tree stage: 2,894 hold buffers,
+setup -3.8 ps at ss, hold -3.5 ps at ff, skew 59.0 ps at ss. Global routing: no overflow after
+the full route that follows the repair (319 repair cells, 8.4 minutes), setup +0.9 ps at ss and
+hold -21.6 ps at ff on ``dbg_wdata[51]`` into ``u_sram_c_even_lo``, whose write clock arrives at
+386.7 ps against the registers' mean, about 40 ps later (the tree stage's macro offset is 35.9 ps
+at ss and 42.7 ps at ff, against 11.3 and 28.6 ps before the clock-slew step). The repair cannot
+add delay there without breaking setup of the same inputs into other macros. The macros are to
+be clocked at the registers' mean in the tree stage. Detailed routing did not run under ``make``.
+
+The detailed routing started by hand on the copy (earlier budgets) stood at 1,998 markers after
+its eighth iteration of round 1 when the session ended its runs (R36: 320 after the round's 24).
+
 Mask
 ----
 
@@ -168,7 +181,8 @@ the first two groups and -20 ps for the load data, so they have to run again on 
 Not run or not met
 ------------------
 
-- No lane final stage, ECO or sign-off: global routing failed on its repair's incremental route.
+- No lane final stage, ECO or sign-off. Its global route at ``6203cd0`` has no overflow but
+  leaves hold at -21.6 ps at ff at the macros' write data.
 - The lane's tree keeps 7 clock nets over 62 ps at ss after the slew step.
 - The top stopped at global routing: no detailed route, ECO, final stage, sign-off, flat timing or
   views. Its timing rests on lane views from the tree stage, with placement-estimated wires.

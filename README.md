@@ -10,9 +10,11 @@ result and load return as a merge under the byte enables of its operation.
 
 The design is **not signed off**, and release 1.0 has not been made. Run R43 rebuilt every level
 from empty under `make` on the current RTL and flow. The mask partition signs off on it
-(`SIGNOFF PASS`). The lane stopped in global routing, whose repair's incremental route ended with
-congestion (the routing stage now routes every net again after its repair, commit `6203cd0`), and
-the top ran to global routing on lane views written from the lane's tree stage. So the lane and
+(`SIGNOFF PASS`). The lane's first global route failed on congestion after its repair's incremental
+route. With the routing stage routing every net again after its repair (commit `6203cd0`), the
+lane's global route has no overflow, +0.9 ps of setup at ss and -21.6 ps of hold at ff at its
+macros' write data, but its detailed routing has not run under `make`. The top ran to global
+routing on lane views written from the lane's tree stage. So the lane and
 the top have no final stage, sign-off, flat timing or hand-off views on the current RTL and flow,
 and their layout figures below come from earlier runs. Every open item stands in
 `signoff/pending`, keyed to the sign-off items that it covers, with its best figure and cause.
@@ -62,7 +64,7 @@ listed in `signoff/pending`:
 
 | Item | Best figure | Cause and next step |
 |---|---|---|
-| `vrf_lane:slack:hold/*/FF` | -1.7 ps at ff, 3 endpoints (R38) | no final stage of the lane on the current flow (R43 stopped in global routing); run the lane again on R43's hold budgets and the routing stage's full route after repair |
+| `vrf_lane:slack:hold/*/FF` | -1.7 ps at ff, 3 endpoints (R38) | no final stage of the lane on the current flow; R43's global route leaves -21.6 ps at ff at the macros' write data, whose clock arrives about 40 ps after the registers' mean since the clock-slew step; clock the macros at the mean, then route |
 | `vrf_lane:clocks:port_skew/*/SS/clk` | 73.5 ps against 55.6 ps (R38) | port registers on the channel mouths' leaves; R43's tree stage reads 59.0 ps of skew at ss |
 | `vrf_lane:ir:drop/*` | 0.544% and 0.551% against 0.4% (R38) | supply stacks dropped by detailed routing (R40); the routing stage keeps them since R43 (probe 0.33%) |
 | `vrf_top:slack:*`, `vrf_top:electrical:slew/*`, `vrf_top:levels:vrf_lane` | -248.9 ps at ss at global routing (R43) | the lanes' scan outputs against their functional bound after the lane's latency grew with its port repeaters; the debug core's new terms from the result pins (-30.2 to -37.4 ps on estimates); load_valid into the load entries' gates |
