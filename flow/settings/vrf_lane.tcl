@@ -38,7 +38,11 @@ set clock_port_spacing 30
 set clock_cluster_size 20
 set clock_cluster_diameter 25
 set macro_clock_buffer BUFx16f_ASAP7_75t_L
-set macro_clock_levels 3
+# Each macro's buffer is fed this many tree levels above the nearest leaf, early enough for the
+# balance to delay it to the registers' arrival. From three levels the macros came out about 40
+# ps after the registers' mean at ff once the clock-slew step had split the nets above them, and
+# hold at their write data missed by 21.6 ps (run R43).
+set macro_clock_levels 5
 # repeaters on a macro buffer's feed, one every this many um
 set clock_repeat_distance 40
 set clock_balance_buffer BUFx4_ASAP7_75t_L
