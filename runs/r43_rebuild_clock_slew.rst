@@ -99,7 +99,7 @@ add delay there without breaking setup of the same inputs into other macros. The
 be clocked at the registers' mean in the tree stage. Detailed routing did not run under ``make``.
 
 The detailed routing started by hand on the copy (earlier budgets) stood at 1,998 markers after
-its eighth iteration of round 1 when the session ended its runs (R36: 320 after the round's 24).
+nine iterations of round 1 and was stopped there (R36: 320 after the round's 24).
 
 Mask
 ----
