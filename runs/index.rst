@@ -177,6 +177,7 @@ R43   87e520a   vrf_lane   global route \-        \-       -18.6      \-       \
 R43   trial     vrf_lane   global route \-        \-       \-         0        \-     \-          r43_rebuild_clock_slew
 R43   5ba5c48   vrf_lane   clock tree   -3.8      -5.2     -3.5       \-       \-     \-          r43_rebuild_clock_slew
 R43   6203cd0   vrf_lane   global route +0.9      \-       -21.6      0        \-     \-          r43_rebuild_clock_slew
+R43   3ba7848   vrf_lane   clock tree   -21.2     -247.1   -9.1       \-       \-     \-          r43_rebuild_clock_slew
 R43   trial     vrf_lane   detail route \-        \-       \-         0        1998   \-          r43_rebuild_clock_slew
 R43   87e520a   vrf_mask   clock tree   +47.0     0        -1.4       \-       \-     \-          r43_rebuild_clock_slew
 R43   87e520a   vrf_mask   detail route \-        \-       \-         0        0      \-          r43_rebuild_clock_slew
