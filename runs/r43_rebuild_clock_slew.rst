@@ -103,7 +103,7 @@ With the macros' clock buffers fed five tree levels above their nearest leaf in 
 8.9 ps before it at ff, with 2,609 hold buffers, skew 50.9 ps at ss, hold -9.1 ps at ff and setup
 -21.2 ps at ss (TNS -247.1 ps). Its global route had no overflow and read -40.2 ps of setup and
 -48.3 ps of hold before repair. The setup repair stopped at ``RSZ-0062``, and the hold repair of
-276 endpoints was still running when the run was stopped, so this route has no result.
+276 endpoints ran, after which the stage stopped on ``DRT-9419`` (instance ``_15272_`` not found) after 50.8 minutes. Its cause was not read, so this route has no result.
 
 The detailed routing started by hand on the copy (earlier budgets) stood at 1,998 markers after
 nine iterations of round 1 and was stopped there (R36: 320 after the round's 24).
@@ -189,8 +189,8 @@ Not run or not met
 ------------------
 
 - No lane final stage, ECO or sign-off. Its global route at ``6203cd0`` has no overflow but
-  leaves hold at -21.6 ps at ff at the macros' write data. The route at ``3ba7848`` was stopped
-  in its hold repair.
+  leaves hold at -21.6 ps at ff at the macros' write data. The route at ``3ba7848`` failed after
+  its repair on ``DRT-9419``, cause not read.
 - The lane's tree keeps 7 clock nets over 62 ps at ss after the slew step.
 - The top stopped at global routing: no detailed route, ECO, final stage, sign-off, flat timing or
   views. Its timing rests on lane views from the tree stage, with placement-estimated wires.

@@ -15,7 +15,7 @@ route. With the routing stage routing every net again after its repair (commit `
 lane's global route has no overflow, +0.9 ps of setup at ss and -21.6 ps of hold at ff at its
 macros' write data, but its detailed routing has not run under `make`. With the macros' clock
 fed higher in the tree (commit `3ba7848`) the tree stage puts them 8.9 ps before the registers'
-mean at ff; that global route was stopped in its hold repair. The top ran to global
+mean at ff; that global route failed after its repair on `DRT-9419` (an instance the router could not find), cause not read. The top ran to global
 routing on lane views written from the lane's tree stage. So the lane and
 the top have no final stage, sign-off, flat timing or hand-off views on the current RTL and flow,
 and their layout figures below come from earlier runs. Every open item stands in
