@@ -11,17 +11,21 @@ set model_dir $view_dir/model
 file mkdir $model_dir
 
 # The views come from the routed and filled block with its extracted wires. ABSTRACT_ODB
-# names a placed database instead, whose wires are estimated and whose clock is ideal.
+# names a placed database instead, whose wires are estimated and whose clock is ideal, unless
+# ABSTRACT_TREE is 1: the database's clock tree is then built and propagated, and the view is
+# written at every slew, so that the top can be placed and clocked before the partition is routed.
 # ABSTRACT_SPEF names the sign-off extraction of this corner in place of the flow's own.
 set source_db $build_dir/6_final.odb
 set spef_file $build_dir/6_final.spef
 if {[info exists ::env(ABSTRACT_SPEF)] && $::env(ABSTRACT_SPEF) ne ""} {
   set spef_file $::env(ABSTRACT_SPEF)
 }
+set tree_view [expr {[info exists ::env(ABSTRACT_TREE)] && $::env(ABSTRACT_TREE) eq "1"}]
 if {[info exists ::env(ABSTRACT_ODB)]} {
   set source_db $::env(ABSTRACT_ODB)
   set spef_file ""
-} else {
+}
+if {![info exists ::env(ABSTRACT_ODB)] || $tree_view} {
   set ::clock_tree_built 1
 }
 
@@ -48,7 +52,7 @@ foreach command {set_input_delay set_output_delay} {
   rename ::$command {}
   rename ::sdc_$command ::$command
 }
-if {$spef_file ne ""} {
+if {$spef_file ne "" || $tree_view} {
   set_propagated_clock [all_clocks]
 }
 
@@ -134,7 +138,7 @@ set_clock_uncertainty -setup 0 [all_clocks]
 set_clock_uncertainty -hold 0 [all_clocks]
 # The placed views serve CI's early checks only, so they take two slews to save its time.
 set derated_slews {10 20 40 80 160 320 640}
-if {[info exists ::env(ABSTRACT_ODB)]} {
+if {[info exists ::env(ABSTRACT_ODB)] && !$tree_view} {
   set derated_slews {20 320}
 }
 foreach {setting slews} [list derated $derated_slews plain {0}] {

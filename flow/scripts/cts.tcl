@@ -202,10 +202,17 @@ foreach inst [$block getInsts] {
   }
 }
 repair_clock_inverters
+# The tree builder's own latency balance between the clock gates' trees and the register tree
+# is left out where the level's settings say so (clock_gate_balance 0); the balance below, which
+# times every register, then does it alone.
+set tree_options {}
+if {[info exists clock_gate_balance] && !$clock_gate_balance} {
+  lappend tree_options -no_insertion_delay
+}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter \
-  -repair_clock_nets -apply_ndr none -dont_use_dummy_load
+  -repair_clock_nets -apply_ndr none -dont_use_dummy_load {*}$tree_options
 foreach inst $gates {
   $inst setPlacementStatus PLACED
 }
@@ -531,8 +538,9 @@ set_propagated_clock [all_clocks]
 # time, before the balance. The lane's clock gates (ICGx1) drove the root buffers of their
 # subtrees with up to 158 ps of slew at ss, and some leaf buffers their leaves with 150 ps
 # (run R43's first tree). After four steps six nets were still over, each with a BUFx24 driving
-# a long wire.
-set clock_slew_limit 62
+# a long wire. The tree is built 4 ps under the SDCs' 62 ps, since routing moves some pins up:
+# the mask's final stage of run R43 read 63.1 ps at ss where its tree stage had none over 62 ps.
+set clock_slew_limit 58
 source [file join [file dirname [info script]] clock_slew_repair.tcl]
 # A net whose driver is already the largest gets a repeater for its far loads instead.
 for {set round 1} {$round <= 6} {incr round} {

@@ -66,8 +66,10 @@ proc report_eco {} {
 
 # Upsize the driver of every clock net with a pin over the tree's slew limit at ss. The tree is
 # built on placement estimates, and three register clock pins of the mask's R27 route read
-# 77.3 ps at ss (65.3 ps at tt) against 61.1 ps at the tree stage.
-set clock_slew_limit 62
+# 77.3 ps at ss (65.3 ps at tt) against 61.1 ps at the tree stage. The repair works to 2 ps under
+# the SDCs' 62 ps, since the final stage's routes read a little higher: the mask's final stage of
+# run R43 read 63.1 ps at ss behind an ICGx5 gate copy.
+set clock_slew_limit 60
 source [file join [file dirname [info script]] clock_slew_repair.tcl]
 
 # Close the macros' pin edges to routing where they hold no pin. The register file's abstract
@@ -653,7 +655,11 @@ if {!$capped && ($setup_before < 0 || $hold_before < $eco_hold_margin || $slew_b
   unset_case_analysis $constant_ports
   repair_design
   set_case_analysis 0 $constant_ports
-  upsize_clock_drivers
+  # A net whose driver is already the largest of its ladder, as that ICGx5 was, gets a
+  # repeater for its far loads.
+  if {![upsize_clock_drivers]} {
+    split_slow_clock_nets BUFx16f_ASAP7_75t_L clkslew_eco
+  }
 
   # Repair setup, then hold: to zero on every path, and to the margin that flat timing needs
   # on the paths through the partition's ports. A path between two of the partition's own

@@ -229,6 +229,15 @@ if {$route_step eq "global"} {
     repair_timing -setup -setup_margin $global_setup_margin
     set_flow_dont_use
   }
+  # Legalize the setup repair's cells and route every net again, so that the hold repair starts
+  # on fresh routes and pin access. The lane's hold repair of run R43 (commit 3ba7848) stopped in
+  # its first parasitics update on the incremental routes of the setup repair, with DRT-9419
+  # (inverter _15272_ not found in the router's instance set).
+  global_connect
+  detailed_placement
+  route_globally $report_dir/congestion_setup_repair.rpt
+  estimate_parasitics -global_routing
+  puts "after the setup repair: setup at ss [sta::worst_slack -max -scene ss], hold at ff [sta::worst_slack -min -scene ff]"
   unset_dont_use [get_lib_cells HB*$lvt_suffix]
   repair_timing -hold -hold_margin $route_hold_margin -setup_margin $setup_margin \
     -max_buffer_percent $hold_buffer_percent

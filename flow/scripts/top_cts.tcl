@@ -535,8 +535,8 @@ mark_early_below
 
 # Upsize the driver of each clock net with a pin over the clock-path limit at ss, a step at a
 # time, before the balance, and split a net whose driver is already the largest, as the
-# partitions' tree stage does.
-set clock_slew_limit 60
+# partitions' tree stage does, 4 ps under the SDCs' limit as there.
+set clock_slew_limit 56
 source [file join [file dirname [info script]] clock_slew_repair.tcl]
 for {set round 1} {$round <= 6} {incr round} {
   if {![upsize_clock_drivers] && ![split_slow_clock_nets BUFx16f_ASAP7_75t_L clkslew_$round]} {
@@ -608,26 +608,39 @@ if {[partition_excess $target] > 0} {
 }
 puts [format "balance target %.1f ps at ss, %d cells ahead of the registers' tree" $target $tree_delay]
 
-# Delay each gated tree as a whole so that its latest leaf stays at or below the target.
+# Delay each gated tree as a whole so that its latest leaf stays at or below the target, in
+# rounds. Each round counts its cells at clock_gate_step, which a cell never exceeds, so that the
+# tree never passes the target, and the next round adds what that left. In one round the load
+# data's gates took 9 or 10 cells for about 365 ps and came out about 120 ps early; their
+# leaves then took chains of five cells below the gates, and load_valid missed setup at those
+# gates' enables by up to 108.6 ps at global routing (run R43).
 set leaves [leaf_latencies ss]
 set gated {}
 foreach gate $gates {
   set gate_inst [sta::sta_to_db_inst $gate]
   dict set gated [$gate_inst getName] [gated_leaves $gate_inst [dict keys $leaves]]
 }
-dict for {gate below} $gated {
-  if {![llength $below]} {
-    continue
+for {set round 1} {$round <= 6} {incr round} {
+  set added 0
+  dict for {gate below} $gated {
+    if {![llength $below]} {
+      continue
+    }
+    set latest [tcl::mathfunc::max {*}[lmap name $below {mean [dict get $leaves $name]}]]
+    set count [expr {int(($target - $latest) / $clock_gate_step)}]
+    if {$count > 0} {
+      set gate_inst [$block findInst $gate]
+      set chain [add_chain clkdelay_[$gate_inst getId]_gate$round [clock_input $gate_inst] [expr {$count - 1}]]
+      puts [format "%s: latest leaf %.1f ps, %d delay cells in round %d" $gate $latest $count $round]
+      incr added $count
+    }
   }
-  set latest [tcl::mathfunc::max {*}[lmap name $below {mean [dict get $leaves $name]}]]
-  set count [expr {int(($target - $latest) / $clock_gate_step)}]
-  if {$count > 0} {
-    set gate_inst [$block findInst $gate]
-    set chain [add_chain clkdelay_[$gate_inst getId]_gate [clock_input $gate_inst] [expr {$count - 1}]]
-    puts [format "%s: latest leaf %.1f ps, %d delay cells" $gate $latest $count]
+  settle
+  if {!$added} {
+    break
   }
+  set leaves [leaf_latencies ss]
 }
-settle
 
 # The groups to balance: every leaf and every partition pin, each with the load that its
 # chain drives and the arrival that it must reach.

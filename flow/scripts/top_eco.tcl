@@ -267,8 +267,9 @@ set slew_before [sta::max_slew_violation_count]
 set_case_analysis 0 $constant_ports
 puts "routed: $slew_before pins over their slew limit"
 
-# the clock-path slew limit of the top's SDCs (Partition budgets, Clock slew)
-set clock_slew_limit 60
+# 2 ps under the clock-path limit of the top's SDCs (Partition budgets, Clock slew), as the
+# partitions' ECO works
+set clock_slew_limit 58
 source [file join [file dirname [info script]] clock_slew_repair.tcl]
 set clock_slew_before [llength [clock_slew_drivers]]
 puts "routed: $clock_slew_before clock nets with a pin over $clock_slew_limit ps at ss"
@@ -307,7 +308,9 @@ if {!$capped && ($setup_before < 0 || $hold_before < $eco_hold_margin || $slew_b
   unset_case_analysis $constant_ports
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
   set_case_analysis 0 $constant_ports
-  upsize_clock_drivers
+  if {![upsize_clock_drivers]} {
+    split_slow_clock_nets BUFx16f_ASAP7_75t_L clkslew_eco
+  }
 
   # Setup misses left after global routing are logic in the debug paths, which sizing and
   # buffers did not mend there, so setup only swaps thresholds. Hold then gets buffers with

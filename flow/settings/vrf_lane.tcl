@@ -32,9 +32,18 @@ set slvt_share_max 0.28
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 # The clock port feeds the tree through repeaters. Fed from the port alone over the wire to the
-# tree's root, the root buffer saw 144.4 ps of slew at tt (run R38).
+# tree's root, the root buffer saw 144.4 ps of slew at tt (run R38). Every 30 um, the three
+# repeaters took 107 ps at ss, with 12.5 to 18.8 ps of slew at their outputs (run R43); every
+# 45 um there are two.
 set clock_port_buffer BUFx16f_ASAP7_75t_L
-set clock_port_spacing 30
+set clock_port_spacing 45
+# The tree builder's latency balance between the clock gates' trees and the register tree puts
+# seven delay buffers, 211 ps at ss, ahead of the whole register tree, after which the registers
+# spread from 333 to 556 ps at ss and the tree stage's balance takes them to 512 ps with 449
+# buffers (run R43). Without it the registers spread from 126 to 477 ps, the stage's balance took
+# 848 buffers to a target of 459 ps and left them from 447 to 621 ps, and setup read -208.0 ps at
+# ss before repair (run R44), so it stays.
+set clock_gate_balance 1
 set clock_cluster_size 20
 set clock_cluster_diameter 25
 set macro_clock_buffer BUFx16f_ASAP7_75t_L
