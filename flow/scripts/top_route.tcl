@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] platform.tcl]
 source [file join [file dirname [info script]] stacks.tcl]
+source [file join [file dirname [info script]] hold_repair.tcl]
 
 # The two routing stages share this script. ROUTE_STEP=global writes 5_1_global.odb with
 # the repaired netlist and its guides, and ROUTE_STEP=detail routes that database.
@@ -137,9 +138,19 @@ if {$route_step eq "global"} {
       repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
       set_flow_dont_use
     }
+    # hold off the setup-critical nets, as in the tree stage
     unset_dont_use [get_lib_cells HB*$lvt_suffix]
+    set protected [setup_critical_nets 150]
+    set_dont_touch $protected
     repair_timing -hold -hold_margin $route_hold_margin -setup_margin $setup_margin \
       -max_buffer_percent $hold_buffer_percent
+    # The buffers at the loads are made in the database, outside the repair, so the incremental
+    # routes follow them from here.
+    global_route -start_incremental
+    hold_buffers_at_loads $route_hold_margin 150 HB1xp67$lvt_suffix 3 route_hold_$pass
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    unset_dont_touch $protected
     set_flow_dont_use
     set added [expr {[llength [get_cells *]] - $cells_pass}]
     puts "repair pass $pass added $added cells"
