@@ -8,8 +8,41 @@
 # cells) and u_sram_c_odd_hi with 94.3 ps of setup at ss; the repair put three HB1xp67 in front
 # of the NAND2 that feeds all copies, and setup at the c copy read -150.9 ps on the ECO's routes.
 # Kept off those nets, the buffers go on the early copy's own branch.
-proc setup_critical_nets {guard} {
+# With through set, a net counts when any path through its driver has less slack than the guard,
+# not only the worst path to some endpoint. At the top, load_slot[0]'s path into the debug core's
+# write strobes was no endpoint's worst, so the repair of run R44 put an HB2xp67 (106 ps at ss)
+# on the port's net ahead of that fan-out, and setup there fell from about +58 to -48.2 ps.
+proc setup_critical_nets {guard {through 0}} {
   set nets {}
+  if {$through} {
+    set block [ord::get_db_block]
+    foreach net [$block getNets] {
+      if {[$net getSigType] in {POWER GROUND CLOCK}} {
+        continue
+      }
+      set driver [$net getFirstOutput]
+      if {$driver ne "NULL"} {
+        set pin [get_pins -quiet [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+      } else {
+        set pin [get_ports -quiet [lmap bterm [$net getBTerms] {$bterm getName}]]
+      }
+      foreach item $pin {
+        set slack [get_property $item slack_max]
+        if {[string is double -strict $slack] && $slack < $guard} {
+          if {$driver ne "NULL"} {
+            set sta_net [get_nets -quiet -of_objects $item]
+          } else {
+            set sta_net [get_nets -quiet [get_full_name $item]]
+          }
+          foreach found $sta_net {
+            dict set nets [get_full_name $found] $found
+          }
+          break
+        }
+      }
+    }
+    return [dict values $nets]
+  }
   foreach path [find_timing_paths -path_delay max -scenes ss -slack_max $guard \
                   -group_path_count 100000 -endpoint_path_count 1] {
     foreach point [get_property $path points] {

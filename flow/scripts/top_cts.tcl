@@ -802,20 +802,21 @@ if {[sta::worst_slack -max -scene ss] < 0} {
   set_flow_dont_use
 }
 
-# Repair hold at both corners, ff binding. The hold buffers (HB*xp67) are freed here
-# because they give more delay in less area than a BUFx2. The repair keeps off the nets of paths
-# under 150 ps of setup slack at ss, and what that leaves gets buffers at its loads, as in the
-# partitions' ECO. Unguarded, the repair of run R44 put an HB4xp67 (136 ps at ss) on load_slot[1]
-# right behind its input buffer, ahead of its fan-out into the debug core, and two on
-# result_grant[0] ahead of the result data's clock gates, where setup then read -117.4 and
-# -132.7 ps at ss.
+# Repair hold at both corners, ff binding. The two smaller hold buffers (HB1xp67, HB2xp67) are
+# freed here because they give more delay in less area than a BUFx2. The repair keeps off the
+# nets of paths under 150 ps of setup slack at ss, and 30 ps of setup slack wherever it buffers;
+# what that leaves gets buffers at its loads, as in the partitions' ECO. Unguarded, with every HB
+# cell, the repair of run R44 put an HB4xp67 (136 ps at ss) on load_slot[1] right behind its input
+# buffer, ahead of its fan-out into the debug core, and two on result_grant[0] ahead of the result
+# data's clock gates, where setup then read -117.4 and -132.7 ps at ss. The guard on the worst
+# path of each endpoint alone left load_slot[0] with an HB4xp67 and -86.6 ps.
 source [file join [file dirname [info script]] hold_repair.tcl]
 set buffers_before [expr {[cell_count BUF*] + [cell_count HB*]}]
-unset_dont_use [get_lib_cells HB*$lvt_suffix]
-set protected [setup_critical_nets 150]
+unset_dont_use [get_lib_cells "HB1xp67$lvt_suffix HB2xp67$lvt_suffix"]
+set protected [setup_critical_nets 150 1]
 puts "hold repair leaves [llength $protected] nets on paths under 150 ps of setup slack at ss alone"
 set_dont_touch $protected
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin \
+repair_timing -hold -hold_margin $hold_margin -setup_margin [expr {$setup_margin + 30}] \
   -max_buffer_percent $hold_buffer_percent
 hold_buffers_at_loads $hold_margin 150 HB1xp67$lvt_suffix 3 tree_hold
 estimate_parasitics -placement

@@ -138,11 +138,11 @@ if {$route_step eq "global"} {
       repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
       set_flow_dont_use
     }
-    # hold off the setup-critical nets, as in the tree stage
-    unset_dont_use [get_lib_cells HB*$lvt_suffix]
-    set protected [setup_critical_nets 150]
+    # hold off the setup-critical nets and with the smaller hold buffers, as in the tree stage
+    unset_dont_use [get_lib_cells "HB1xp67$lvt_suffix HB2xp67$lvt_suffix"]
+    set protected [setup_critical_nets 150 1]
     set_dont_touch $protected
-    repair_timing -hold -hold_margin $route_hold_margin -setup_margin $setup_margin \
+    repair_timing -hold -hold_margin $route_hold_margin -setup_margin [expr {$setup_margin + 30}] \
       -max_buffer_percent $hold_buffer_percent
     # The buffers at the loads are made in the database, outside the repair, so the incremental
     # routes follow them from here.
