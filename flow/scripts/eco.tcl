@@ -71,6 +71,8 @@ proc report_eco {} {
 # run R43 read 63.1 ps at ss behind an ICGx5 gate copy.
 set clock_slew_limit 60
 source [file join [file dirname [info script]] clock_slew_repair.tcl]
+# add_buffer and pin_center, which the split of a slow clock net takes
+source [file join [file dirname [info script]] channels.tcl]
 
 # Close the macros' pin edges to routing where they hold no pin. The register file's abstract
 # leaves a strip of 0.1 um between its outline and its M1-M4 obstruction along the pin edge, and

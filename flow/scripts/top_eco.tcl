@@ -271,6 +271,8 @@ puts "routed: $slew_before pins over their slew limit"
 # partitions' ECO works
 set clock_slew_limit 58
 source [file join [file dirname [info script]] clock_slew_repair.tcl]
+# add_buffer and pin_center, which the split of a slow clock net takes
+source [file join [file dirname [info script]] channels.tcl]
 set clock_slew_before [llength [clock_slew_drivers]]
 puts "routed: $clock_slew_before clock nets with a pin over $clock_slew_limit ps at ss"
 set repaired 0

@@ -61,7 +61,10 @@ if {$route_step eq "global"} {
   # from 74 to 184 um of guides, down M7 over the mask partition and back up its channel: the
   # slot registers' gated tree came 35 ps later at ff (hold -35.0 ps against -19.9 ps before the
   # repair).
-  proc route_repaired {report} {
+  # A hold prefix also gives the hold misses that the repair left buffers at their loads, made in
+  # the database inside the incremental routes so that those follow them.
+  proc route_repaired {report {hold_prefix ""}} {
+    global route_hold_margin lvt_suffix
     # Legalization sets every cell it visits to its row's orientation, and undid the tree
     # stage's mirroring on 9,185 cells that it did not move (run R32). Each of their nets was
     # routed again. The cells that stay in place get their mirrored orientation back.
@@ -72,6 +75,9 @@ if {$route_step eq "global"} {
     }
     file delete -force $report
     global_route -start_incremental
+    if {$hold_prefix ne ""} {
+      hold_buffers_at_loads $route_hold_margin 150 HB1xp67$lvt_suffix 3 $hold_prefix
+    }
     global_connect
 
     # Keep the tree's cells where the tree stage put them. A clock net whose cell moves is
@@ -144,12 +150,6 @@ if {$route_step eq "global"} {
     set_dont_touch $protected
     repair_timing -hold -hold_margin $route_hold_margin -setup_margin [expr {$setup_margin + 30}] \
       -max_buffer_percent $hold_buffer_percent
-    # The buffers at the loads are made in the database, outside the repair, so the incremental
-    # routes follow them from here.
-    global_route -start_incremental
-    hold_buffers_at_loads $route_hold_margin 150 HB1xp67$lvt_suffix 3 route_hold_$pass
-    global_route -end_incremental
-    estimate_parasitics -global_routing
     unset_dont_touch $protected
     set_flow_dont_use
     set added [expr {[llength [get_cells *]] - $cells_pass}]
@@ -159,7 +159,7 @@ if {$route_step eq "global"} {
     }
     set repaired_setup [sta::worst_slack -max -scene ss]
     set repaired_hold [sta::worst_slack -min -scene ff]
-    route_repaired $report_dir/congestion_repair.rpt
+    route_repaired $report_dir/congestion_repair.rpt route_hold_$pass
 
     # The new nets' routes can run longer than their estimates: repair slew and load on them.
     set cells_routed [llength [get_cells *]]
