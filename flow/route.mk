@@ -35,7 +35,7 @@ build/%/5_route.odb: build/%/5_1_global.odb $$(call ROUTE_FILES,$$*)
 
 # Timing repair on the routed wires, whose changed nets are routed in rounds as in the
 # routing stage, on the same thread count.
-build/%/6_1_eco.odb: build/%/5_route.odb flow/scripts/eco.sh flow/scripts/eco.tcl flow/scripts/clock_slew_repair.tcl flow/scripts/hold_repair.tcl $$(call ROUTE_FILES,$$*)
+build/%/6_1_eco.odb: build/%/5_route.odb flow/scripts/eco.sh flow/scripts/eco.tcl flow/scripts/clock_slew_repair.tcl flow/scripts/hold_repair.tcl flow/scripts/clock_gate_copy.tcl $$(call ROUTE_FILES,$$*)
 	$(STAGE) --name $*-eco --inputs $^ --outputs $@ --log build/$*/logs/6_1_eco.log -- \
 	  env LEVEL=$* ROUTE_ITERATIONS= THREADS=$(ROUTE_THREADS_$*) bash flow/scripts/eco.sh
 

@@ -36,7 +36,7 @@ build/vrf_top/5_route.odb: build/vrf_top/5_1_global.odb flow/scripts/top_route.t
 	  $(if $(ROUTE_ITERATIONS),|| test -f $@,|| test "$$(grep -c '^violation type' build/vrf_top/reports/route_drc.rpt)" -le 20)
 
 # timing repair on the routed wires
-build/vrf_top/6_1_eco.odb: build/vrf_top/5_route.odb flow/scripts/eco.sh flow/scripts/top_eco.tcl flow/scripts/clock_slew_repair.tcl flow/scripts/channels.tcl flow/scripts/top_route.tcl flow/scripts/stacks.tcl flow/scripts/hold_repair.tcl flow/scripts/route_rounds.sh $(TOP_FINAL_FLOW)
+build/vrf_top/6_1_eco.odb: build/vrf_top/5_route.odb flow/scripts/eco.sh flow/scripts/top_eco.tcl flow/scripts/clock_slew_repair.tcl flow/scripts/channels.tcl flow/scripts/clock_gate_copy.tcl flow/scripts/top_route.tcl flow/scripts/stacks.tcl flow/scripts/hold_repair.tcl flow/scripts/route_rounds.sh $(TOP_FINAL_FLOW)
 	$(STAGE) --name vrf_top-eco --inputs $^ --outputs $@ --log build/vrf_top/logs/6_1_eco.log -- \
 	  env LEVEL=vrf_top VIEW_DIR= ROUTE_ITERATIONS= THREADS=$(ROUTE_THREADS_vrf_top) \
 	  ECO_SCRIPT=flow/scripts/top_eco.tcl ROUTE_SCRIPT=flow/scripts/top_route.tcl bash flow/scripts/eco.sh

@@ -71,8 +71,9 @@ proc report_eco {} {
 # run R43 read 63.1 ps at ss behind an ICGx5 gate copy.
 set clock_slew_limit 60
 source [file join [file dirname [info script]] clock_slew_repair.tcl]
-# add_buffer and pin_center, which the split of a slow clock net takes
+# pin_center, and the copies of clock gates that the slew repair makes
 source [file join [file dirname [info script]] channels.tcl]
+source [file join [file dirname [info script]] clock_gate_copy.tcl]
 
 # Close the macros' pin edges to routing where they hold no pin. The register file's abstract
 # leaves a strip of 0.1 um between its outline and its M1-M4 obstruction along the pin edge, and
@@ -582,10 +583,10 @@ if {!$capped && ($setup_before < 0 || $hold_before < $eco_hold_margin || $slew_b
   unset_case_analysis $constant_ports
   repair_design
   set_case_analysis 0 $constant_ports
-  # A net whose driver is already the largest of its ladder, as that ICGx5 was, gets a
-  # repeater for its far loads.
+  # A clock gate that is already the largest of its ladder, as that ICGx5 was, gets a copy
+  # for its far loads.
   if {![upsize_clock_drivers]} {
-    split_slow_clock_nets BUFx16f_ASAP7_75t_L clkslew_eco
+    copy_slow_clock_gates clkgate_eco
   }
 
   # Repair setup, then hold: to zero on every path, and to the margin that flat timing needs

@@ -271,8 +271,9 @@ puts "routed: $slew_before pins over their slew limit"
 # partitions' ECO works
 set clock_slew_limit 58
 source [file join [file dirname [info script]] clock_slew_repair.tcl]
-# add_buffer and pin_center, which the split of a slow clock net takes
+# pin_center, and the copies of clock gates that the slew repair makes
 source [file join [file dirname [info script]] channels.tcl]
+source [file join [file dirname [info script]] clock_gate_copy.tcl]
 set clock_slew_before [llength [clock_slew_drivers]]
 puts "routed: $clock_slew_before clock nets with a pin over $clock_slew_limit ps at ss"
 set repaired 0
@@ -311,7 +312,7 @@ if {!$capped && ($setup_before < 0 || $hold_before < $eco_hold_margin || $slew_b
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
   set_case_analysis 0 $constant_ports
   if {![upsize_clock_drivers]} {
-    split_slow_clock_nets BUFx16f_ASAP7_75t_L clkslew_eco
+    copy_slow_clock_gates clkgate_eco
   }
 
   # Setup misses left after global routing are logic in the debug paths, which sizing and
