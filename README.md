@@ -8,17 +8,16 @@ result and load return as a merge under the byte enables of its operation.
 
 ![Routed top level with its five partitions (run R34 trial, with the lanes of run R27)](runs/vrf_top_route.png)
 
-The design is **not signed off**, and release 1.0 has not been made. Run R43 rebuilt every level
-from empty under `make` on the current RTL and flow. The mask partition signs off on it
-(`SIGNOFF PASS`). The lane's first global route failed on congestion after its repair's incremental
-route. With the routing stage routing every net again after its repair (commit `6203cd0`), the
-lane's global route has no overflow, +0.9 ps of setup at ss and -21.6 ps of hold at ff at its
-macros' write data, but its detailed routing has not run under `make`. With the macros' clock
-fed higher in the tree (commit `3ba7848`) the tree stage puts them 8.9 ps before the registers'
-mean at ff; that global route failed after its repair on `DRT-9419` (an instance the router could not find), cause not read. The top ran to global
-routing on lane views written from the lane's tree stage. So the lane and
-the top have no final stage, sign-off, flat timing or hand-off views on the current RTL and flow,
-and their layout figures below come from earlier runs. Every open item stands in
+The design is **not signed off**, and release 1.0 has not been made. Run R44 (record
+`runs/r44_slew_margin_top_hold.rst`) reran the mask from its tree stage, the lane from its
+floorplan and the top to global routing under `make`, on the current RTL. The mask partition
+signs off on it (`SIGNOFF PASS`), now with every clock pin within the SDC's clock-path limit at
+every corner. The lane's global route has no overflow (setup -15.8 ps at ss, hold -9.6 ps at ff),
+but its detailed routing ended round 1 at 546 markers, most of them in the mouth of the hi
+channel, and had not finished when the session's runs stopped. The top ran to global routing on
+lane views written from the lane's tree stage (`VIEW_DIR`). So the lane and the top have no
+final stage, sign-off, flat timing or hand-off views on the current RTL and flow, and their
+layout figures below come from earlier runs or stop at global routing. Every open item stands in
 `signoff/pending`, keyed to the sign-off items that it covers, with its best figure and cause.
 
 The RTL is frozen at commit `413d3a7`. Changes since, all in the top and each with the report
@@ -36,42 +35,43 @@ estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Sign-off verdict | `SIGNOFF PASS` at every level | mask PASS, 28 checks passed; lane FAIL, no final stage on the current flow (R38's final stage ended OPEN on ir, slack and clocks); top not run on the current RTL | R43 `87e520a`, R38 |
-| Core clock, setup at SS with OCV | 1.111 ns | mask +19.6 ps; lane +0.6 ps on R38's final stage; top -248.9 ps at global routing (lanes' scan outputs against their functional bound) | R43 `87e520a`, R38, R43 `e0b6167` |
-| Hold at SS and FF, 8 ps uncertainty | met | mask +4.5 ps at ff; lane -1.7 ps at ff on one scan link (R38); top 0.0 ps at ff at global routing | R43 `87e520a`, R38, R43 |
+| Sign-off verdict | `SIGNOFF PASS` at every level | mask PASS, 28 checks passed; lane FAIL, no final stage on the current flow (R38's final stage ended OPEN on ir, slack and clocks); top not run on the current RTL | R44 `b8ef1a5`, R38 |
+| Core clock, setup at SS with OCV | 1.111 ns | mask +35.6 ps; lane +0.6 ps on R38's final stage, -15.8 ps at R44's global routing; top -329.6 ps at global routing on views (lanes' scan outputs against their functional bound, see `signoff/pending`), -120.3 ps on the result pins' paths into the debug core | R44 `b8ef1a5`, R38, R44 |
+| Hold at SS and FF, 8 ps uncertainty | met | mask +2.4 ps at ff; lane -1.7 ps at ff on one scan link (R38), -9.6 ps at R44's global routing; top -5.2 ps at ff at global routing | R44 `b8ef1a5`, R38, R44 |
 | Throughput | one operation a cycle | `ops_per_cycle` 1.000 on the sustained workload, at D = 3, 4, 5 and 6 | R12, R33 |
 | Operand latency | at the south edge by C4 | C4, checked on every bundle by the testbench | R02, R33 |
 | Result to dependent | next cycle, merged | merge-now path, checked at every bypass distance | R02, R33 |
 | Outline (goal `die_area_um2`) | lane 71.712 x 162.54 um, mask 37.152 x 162.54 um, die 375.84 x 187.92 um | as specified at every level | R38, R43 |
-| Size | about 114,000 cells, 48 macros | mask 24,425 cells routed (R43); lane 25,818 cells (R38); 48 macros | R43 `87e520a`, R38 |
-| Utilization | lanes 56%, mask 60% at the start | final: mask 67.4% (R43), lane 64.9% (R38) | R43 `87e520a`, R38 |
+| Size | about 114,000 cells, 48 macros | mask 19,805 cells (sign-off's count, R44); lane 25,818 cells (R38); 48 macros | R44 `b8ef1a5`, R38 |
+| Utilization | lanes 56%, mask 60% at the start | final: mask 67.4% (R44), lane 64.9% (R38) | R44 `b8ef1a5`, R38 |
 | Channels | at most 10 um | 8.64 um | R10 |
-| Scan chains | at most 250 flops | mask 28 chains of 181 to 182, all 5,081 scan flops on a chain (R43); lane 216 to 217 (R38); all 167 chains shifted on R18's routed netlists | R43, R38, R18 |
-| SLVT share | at most 28% of cells | mask 0.00% (R43); lane 0.10% (R38) | R43, R38 |
+| Scan chains | at most 250 flops | mask 28 chains of 181 to 182, all 5,081 scan flops on a chain (R44); lane 216 to 217 (R38); all 167 chains shifted on R18's routed netlists | R44, R38, R18 |
+| SLVT share | at most 28% of cells | mask 0.00% (R44); lane 0.10% (R38) | R44, R38 |
 | Line and branch coverage | 90%, in CI | 100% and 100% at every level | R43 `e0b6167`, R38 |
 | Mutants caught | 85%, and 70% of control mutants | mask 100% and 95%, top passes (2 of 2 items); lane 93.3% (R38) | R43, R38 |
 | Resets | each alone and both at minimum length, in every cycle of a transfer between the clocks | `reset_cross` and `resets` from random starts, requests around each reset in traffic, transfers in the first cycle of `rst_n`, four-state check through each reset | R26, R33 |
-| Clock-pin slew at registers | 60 ps at TT | mask 47.0 ps at tt (R43); the own check of every tree pin at every corner against the SDCs' limits: mask 63.1 ps at ss on 3 pins over 62 ps (47.0 ps at tt); lane's tree stage leaves 7 nets over 62 ps at ss | R43 `87e520a` |
-| Port-register skew | 55.6 ps from the mean at SS | mask 20.2 ps (R43); lane 73.5 ps on 12 of 5,276 port registers (R38) | R43 `87e520a`, R38 |
-| Static IR drop | 2% per rail, 0.4% a partition, 1.6% the top | mask 0.163% on VDD and 0.206% on VSS (R43); lane 0.544% and 0.551% on R38 (0.33% and 0.32% in R41's probe with the stack rule that the flow now carries); top 0.95% and 0.63% on R27's lanes | R43, R38, R41, R34 |
-| Routing, DRC, LVS | clean | mask: no router marker, DRC and LVS pass (R43); lane: R38's passed; top: not routed on the current RTL | R43 `87e520a`, R38 |
-| Power at TT on the workload | estimate | mask 7.2 mW (R43); lane 99.6 mW each (89.8 mW of macros) on R38 | R43 `87e520a`, R38 |
+| Clock-pin slew at registers | 60 ps at TT | mask 43.0 ps at tt (R44); the own check of every tree pin at every corner against the SDCs' limits: see `clock_slew` in `signoff/pending` | R44 `b8ef1a5` |
+| Port-register skew | 55.6 ps from the mean at SS | mask 51.7 ps (R44); lane 73.5 ps on 12 of 5,276 port registers (R38), 47.7 ps of skew at R44's tree stage | R44 `b8ef1a5`, R38 |
+| Static IR drop | 2% per rail, 0.4% a partition, 1.6% the top | mask 0.164% on VDD and 0.200% on VSS (R44); lane 0.544% and 0.551% on R38 (0.33% and 0.32% in R41's probe with the stack rule that the flow now carries); top 0.95% and 0.63% on R27's lanes | R44, R38, R41, R34 |
+| Routing, DRC, LVS | clean | mask: no router marker, DRC and LVS pass (R44); lane: R38's passed, R44's detailed routing 546 markers after round 1; top: not routed on the current RTL | R44 `b8ef1a5`, R38 |
+| Power at TT on the workload | estimate | mask 7.2 mW (R44); lane 99.6 mW each (89.8 mW of macros) on R38 | R44 `b8ef1a5`, R38 |
 | Flat timing | SS and FF, every mode | not run on the current RTL; on R16 to R18's routed levels func setup -193.1 ps at ss on a path that the RTL change of R23 takes off | R18, R23 |
-| Hand-off views | `make views` | mask views written from R43's final stage and sign-off's extraction; lane and top views need their final stages | R43 |
+| Hand-off views | `make views` | mask views written from R44's final stage and sign-off's extraction; lane and top views need their final stages | R44 |
 
 ## Closed and open
 
-Closed: the mask partition, every check of it passing on run R43. The items that stay open are
-listed in `signoff/pending`:
+Closed: the mask partition, every sign-off check of it passing on run R44, and its clock pins within the
+clock-path limit at every corner (own `clock_slew` check). The items that stay open are listed
+in `signoff/pending`:
 
 | Item | Best figure | Cause and next step |
 |---|---|---|
-| `vrf_lane:slack:hold/*/FF` | -1.7 ps at ff, 3 endpoints (R38) | no final stage of the lane on the current flow; R43's global route leaves -21.6 ps at ff at the macros' write data, whose clock arrives about 40 ps after the registers' mean since the clock-slew step; clock the macros at the mean, then route |
-| `vrf_lane:clocks:port_skew/*/SS/clk` | 73.5 ps against 55.6 ps (R38) | port registers on the channel mouths' leaves; R43's tree stage reads 59.0 ps of skew at ss |
+| `vrf_lane:slack:hold/*/FF` | -1.7 ps at ff, 3 endpoints (R38) | no final stage of the lane on the current flow; R44's global route leaves -9.6 ps at ff at the macros' write data, where the lo columns' macro clocks come out up to 77.6 ps after the registers' mean on the global routes against +23.7 ps at the tree stage; R44's detailed routing ended round 1 at 546 markers, most in the hi channel's mouth (x 44 to 61 um, y 64 to 81 um) |
+| `vrf_lane:clocks:port_skew/*/SS/clk` | 73.5 ps against 55.6 ps (R38) | port registers on the channel mouths' leaves; R44's tree stage reads 47.7 ps of skew at ss |
 | `vrf_lane:ir:drop/*` | 0.544% and 0.551% against 0.4% (R38) | supply stacks dropped by detailed routing (R40); the routing stage keeps them since R43 (probe 0.33%) |
-| `vrf_top:slack:*`, `vrf_top:electrical:slew/*`, `vrf_top:levels:vrf_lane` | -248.9 ps at ss at global routing (R43) | the lanes' scan outputs against their functional bound after the lane's latency grew with its port repeaters; the debug core's new terms from the result pins (-30.2 to -37.4 ps on estimates); load_valid into the load entries' gates |
+| `vrf_top:slack:*`, `vrf_top:electrical:slew/*`, `vrf_top:levels:vrf_lane` | -329.6 ps at ss at global routing on views (R44) | the lanes' scan outputs against their functional bound, where the lane view's clock-to-output arc carries the lane's internal latency that flat timing leaves out; the result pins' paths into the debug core's write strobes and `r1_hit` (-120.3 and -84.7 ps) and `res_slot_q` into the issue slots' clock gates (-83.0 ps); hold -5.2 ps at ff |
 | `vrf_top:drc:deck` | 792 M4.W.3 in R18's lane columns, legal alone since R22 | to be confirmed by the top's DRC on its final stage |
-| `clock_slew` (own check) | mask 63.1 ps at ss on 3 pins (R43) | an ICGx5 gate copy at the top of its ladder; the lane's register tree keeps 7 nets over 62 ps at ss |
+| `clock_slew` (own check) | mask passes (R44) | the lane and the top have no final stage on the current flow |
 | `hold_budgets` (own) | lane `ld_data` -39.2 ps at ff (R43) | budgets taken from the top's global route with estimated wires; to be confirmed on a routed top |
 | `flat_timing`, `view_agreement`, `ir_shares` | R18, R25, R38 figures | need the lane's and top's final stages |
 
