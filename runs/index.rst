@@ -189,7 +189,7 @@ R43   e0b6167   vrf_top    global route -248.9    -3880.1  0.0        0        \
 R44   trial     vrf_lane   clock tree   \-        \-       \-         \-       \-     \-          r44_slew_margin_top_hold
 R44   93a3156   vrf_lane   clock tree   -10.0     -326.7   -35.0      \-       \-     \-          r44_slew_margin_top_hold
 R44   93a3156   vrf_lane   global route -15.8     \-       -9.6       0        \-     \-          r44_slew_margin_top_hold
-R44   93a3156   vrf_lane   detail route \-        \-       \-         0        527    \-          r44_slew_margin_top_hold
+R44   93a3156   vrf_lane   detail route \-        \-       \-         0        453    \-          r44_slew_margin_top_hold
 R44   93a3156   vrf_mask   clock tree   +21.1     0        -1.4       \-       \-     \-          r44_slew_margin_top_hold
 R44   93a3156   vrf_mask   global route +50.7     \-       +6.5       0        \-     \-          r44_slew_margin_top_hold
 R44   93a3156   vrf_mask   detail route \-        \-       \-         0        0      \-          r44_slew_margin_top_hold
@@ -199,6 +199,7 @@ R44   b8ef1a5   vrf_mask   sign-off     +35.6     \-       +2.4       \-       0
 R44   93a3156   vrf_top    clock tree   -147.3    -5543.5  +1.6       \-       \-     \-          r44_slew_margin_top_hold
 R44   3df7393   vrf_top    clock tree   -147.3    -2597.4  -27.6      \-       \-     \-          r44_slew_margin_top_hold
 R44   4c02a1b   vrf_top    global route -329.6    -5930.0  -5.2       0        \-     \-          r44_slew_margin_top_hold
+R44   4c02a1b   vrf_top    detail route \-        \-       \-         0        1120   \-          r44_slew_margin_top_hold
 ===== ========= ========== ============ ========= ======== ========== ======== ====== =========== ==========
 
 Areas are placed standard-cell area without macros, taps or fill. Rows marked ``trial`` ran
@@ -231,4 +232,4 @@ R39's first top row is the threshold step tried on a copy of R37's routed top be
 
 R43 rebuilt every level from empty under ``make``. Its first lane tree row is the tree stage before its clock-slew step; its second lane global-route row is a copy of the stage outside ``make`` that routes every net again after the repair (no overflow). Its lane rows up to the trials ran on hold budgets that the run then changed; the rows at ``5ba5c48`` and ``6203cd0`` ran on the new ones, and the detailed-route trial, stopped in round 1, on the copy with the earlier budgets. The top ran on lane views written from the lane's tree stage and mask views from the mask's global route (``VIEW_DIR``), with estimated wires; its place row is the second form of the merge-now mend. The lane's global-route row is its repair's hold; the stage failed on congestion.
 
-R44 reran the mask from its tree stage, the lane from its floorplan and the top to global routing under ``make``. Its first lane tree row is the trial without the tree builder's gate balance, stopped in its repair (setup -208.0 ps before repair). The lane's detailed-route row is the count at the fourth iteration of round 2, when the session's runs stopped (round 1 ended at 546). The mask's first ECO row is the repeater behind the ICGx5 (hold -8.6 ps at ff on its final stage), the second the gate copy that replaced it. The top ran on lane views from this run's lane tree stage and the mask's views of R43's final stage (``VIEW_DIR``); its first tree row is the hold repair without a guard, the second the committed guard by driver slack, and its global route the second form of the buffers at the loads (the first stopped on ``EST-0104``).
+R44 reran the mask from its tree stage, the lane from its floorplan and the top to global routing under ``make``. Its first lane tree row is the trial without the tree builder's gate balance, stopped in its repair (setup -208.0 ps before repair). The lane's detailed-route row is the count at the tenth iteration of round 2, when the session's runs were stopped (round 1 ended at 546). The top's detailed route ran on its global route for its figures only and was stopped in round 1 at its tenth iteration. The mask's first ECO row is the repeater behind the ICGx5 (hold -8.6 ps at ff on its final stage), the second the gate copy that replaced it. The top ran on lane views from this run's lane tree stage and the mask's views of R43's final stage (``VIEW_DIR``); its first tree row is the hold repair without a guard, the second the committed guard by driver slack, and its global route the second form of the buffers at the loads (the first stopped on ``EST-0104``).

@@ -45,9 +45,9 @@ R44, builder's balance, 2 port repeaters       453.1-505.3    348        470.6  
 ============================================== ============== ========== =========== =============
 
 Without the builder's balance the registers started from 126.4 to 477.4 ps at ss, so the
-builder's balance stays (``clock_gate_balance 1`` in the lane's settings). The builder still
-puts 30 delay buffers ahead of the register tree. The slew step split the second port repeater's
-net, so the port feed has three stages again.
+builder's balance stays (``clock_gate_balance 1`` in the lane's settings), which again inserted
+30 delay buffers. The slew step split the second port repeater's net, so the port feed has three
+stages again.
 
 The tree stage (commit ``93a3156``): mean latency 468.5 ps at ss and 300.2 ps at ff (R43: 511.9
 and 324.6 ps), skew 47.7 and 54.0 ps, clock-pin slew 49.1 ps at ss, 3,308 hold buffers, setup
@@ -78,10 +78,16 @@ rows from y 73.44 um). Their nets there are mostly synthesis nets, the channel d
 buffers (356 of the markers' net names), and ``u_sram_a_odd_hi``'s read data (234). The window
 holds 114 detour buffers and 29 hold buffers (cell area 143 um2 of 289 um2). Iterations took
 about 10 minutes each with under two of the eight threads busy. Round 1 continued to 749, 647,
-574 and 546 markers, 541 of them in that window; round 2 stood at 538 and 527 after its next
-iterations, when this record was written, so that window does not converge by more iterations.
+574 and 546 markers, 541 of them in that window; round 2 went on to 538, 527, 488 (484 in the
+window) and 453 after ten of its iterations, when the session's runs were stopped, so that
+window does not clear by more iterations.
 The global route, with no overflow, does not show the shortage there; what the router is given
-at that mouth has to change before the lane is routed again.
+at that mouth has to change before the lane is routed again. On the global-route database, 715
+signal nets have pins both in the hi channel above y 73.44 um and below the macro rows. They pass
+the mouth, whose 19.1 um hold 531 vertical M3 tracks and 398 on M5 before the supply straps and
+the pin access of the a copies beside it, or cross the macros on M5: 118 of them are the channel
+detours' nets and 11 the routing stage's detours, 10 are clock nets (probe on
+``5_1_global.odb``).
 
 Mask
 ----
@@ -148,8 +154,11 @@ into the issue slots' clock gates, -83.0 ps.
 Not run or not met
 ------------------
 
-- The lane has no final stage: its detailed routing stood at 527 markers in round 2, 523 of them
+- The lane has no final stage: its detailed routing stood at 453 markers in round 2, nearly all
   in the hi channel's mouth. No lane ECO, final stage, sign-off or views.
+- A detailed route of the top's global route above (lane views from the tree stage) ran beside the
+  others for its figures only: 17,820 markers after the first iteration and 1,120 after ten of
+  round 1, when it was stopped.
 - The mask's sign-off (commit ``b8ef1a5``): ``SIGNOFF PASS vrf_mask: 28 passed``, setup +35.6 ps
   at ss, hold +2.4 ps at ff, IR 0.164% on VDD and 0.200% on VSS, port-register skew 51.7 ps at ss
   (at most 55.6 ps), clock-pin slew 43.0 ps at tt, 7.2 mW. The own checks on its final stage:
