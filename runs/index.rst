@@ -232,4 +232,4 @@ R39's first top row is the threshold step tried on a copy of R37's routed top be
 
 R43 rebuilt every level from empty under ``make``. Its first lane tree row is the tree stage before its clock-slew step; its second lane global-route row is a copy of the stage outside ``make`` that routes every net again after the repair (no overflow). Its lane rows up to the trials ran on hold budgets that the run then changed; the rows at ``5ba5c48`` and ``6203cd0`` ran on the new ones, and the detailed-route trial, stopped in round 1, on the copy with the earlier budgets. The top ran on lane views written from the lane's tree stage and mask views from the mask's global route (``VIEW_DIR``), with estimated wires; its place row is the second form of the merge-now mend. The lane's global-route row is its repair's hold; the stage failed on congestion.
 
-R44 reran the mask from its tree stage, the lane from its floorplan and the top to global routing under ``make``. Its first lane tree row is the trial without the tree builder's gate balance, stopped in its repair (setup -208.0 ps before repair). The lane's detailed-route row is the count at the tenth iteration of round 2, when the session's runs were stopped (round 1 ended at 546). The top's detailed route ran on its global route for its figures only and was stopped in round 1 at its tenth iteration. The mask's first ECO row is the repeater behind the ICGx5 (hold -8.6 ps at ff on its final stage), the second the gate copy that replaced it. The top ran on lane views from this run's lane tree stage and the mask's views of R43's final stage (``VIEW_DIR``); its first tree row is the hold repair without a guard, the second the committed guard by driver slack, and its global route the second form of the buffers at the loads (the first stopped on ``EST-0104``).
+R44 reran the mask from its tree stage, the lane from its floorplan and the top to global routing under ``make``. Its first lane tree row is the trial without the tree builder's gate balance, stopped in its repair (setup -208.0 ps before repair). The lane's detailed-route row is the count at the tenth iteration of round 2, when it was stopped (round 1 ended at 546). The top's detailed route ran on its global route for its figures only and was stopped in round 1 at its tenth iteration. The mask's first ECO row is the repeater behind the ICGx5 (hold -8.6 ps at ff on its final stage), the second the gate copy that replaced it. The top ran on lane views from this run's lane tree stage and the mask's views of R43's final stage (``VIEW_DIR``); its first tree row is the hold repair without a guard, the second the committed guard by driver slack, and its global route the second form of the buffers at the loads (the first stopped on ``EST-0104``).

@@ -79,7 +79,7 @@ buffers (356 of the markers' net names), and ``u_sram_a_odd_hi``'s read data (23
 holds 114 detour buffers and 29 hold buffers (cell area 143 um2 of 289 um2). Iterations took
 about 10 minutes each with under two of the eight threads busy. Round 1 continued to 749, 647,
 574 and 546 markers, 541 of them in that window; round 2 went on to 538, 527, 488 (484 in the
-window) and 453 after ten of its iterations, when the session's runs were stopped, so that
+window) and 453 after ten of its iterations, when the runs were stopped, so that
 window does not clear by more iterations.
 The global route, with no overflow, does not show the shortage there; what the router is given
 at that mouth has to change before the lane is routed again. On the global-route database, 715

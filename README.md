@@ -14,7 +14,7 @@ floorplan and the top to global routing under `make`, on the current RTL. The ma
 signs off on it (`SIGNOFF PASS`), now with every clock pin within the SDC's clock-path limit at
 every corner. The lane's global route has no overflow (setup -15.8 ps at ss, hold -9.6 ps at ff),
 but its detailed routing ended round 1 at 546 markers, most of them in the mouth of the hi
-channel, and had not finished when the session's runs stopped. The top ran to global routing on
+channel, and was stopped in its second round at 453 markers. The top ran to global routing on
 lane views written from the lane's tree stage (`VIEW_DIR`). So the lane and the top have no
 final stage, sign-off, flat timing or hand-off views on the current RTL and flow, and their
 layout figures below come from earlier runs or stop at global routing. Every open item stands in
