@@ -77,7 +77,7 @@ set_input_delay {*}$outside -max $debug_data_budget [get_ports dbg_wdata*]
 set operand_budget 510
 set_output_delay {*}$outside -max $operand_budget [get_ports {operand_a* operand_b* operand_c*}]
 
-# scan, 40% of the period as at the top
+# scan, 40% of the period
 set scan_budget [expr {0.4 * 1111}]
 set_input_delay {*}$outside -max $scan_budget [get_ports {scan_en scan_in*}]
 set_output_delay {*}$outside -max $scan_budget [get_ports scan_out*]

@@ -64,7 +64,7 @@ set_output_delay {*}$outside -max $predicate_budget [get_ports operand_pred*]
 set flag_budget 630
 set_output_delay {*}$outside -max $flag_budget [get_ports mask_test_*]
 
-# scan, 40% of the period as at the top
+# scan, 40% of the period
 set scan_budget [expr {0.4 * 1111}]
 set_input_delay {*}$outside -max $scan_budget [get_ports {scan_en scan_in*}]
 set_output_delay {*}$outside -max $scan_budget [get_ports scan_out*]
