@@ -139,26 +139,43 @@ proc split_channel_nets {master prefix {types SIGNAL}} {
       } else {
         set side bottom
       }
-      dict lappend mouths "$channel $side" [list $x $net $loads]
+      if {$home >= 0 && [$net getSigType] eq "SIGNAL"} {
+        dict lappend mouths "$channel $side $home" [list $x $net $loads]
+      } else {
+        dict lappend mouths "$channel $side" [list $x $net $loads]
+      }
     }
   }
 
   # Spread each mouth's buffers over the channel's width and a few rows. Placed at their
   # loads' centre, 96 of the lane's buffers stood in one 10 um square at a mouth, which held
-  # most of its detailed-routing violations (run R07).
+  # most of its detailed-routing violations (run R07). A signal from one channel into another
+  # gets its buffer under or over the macro column between the two, with about 1 um of row for
+  # each buffer. At the far channel's mouth, most of the 141 buffers in four rows under the hi
+  # channel were of such signals, and detailed routing stopped there (run R44).
   set count 0
   set added 0
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
   dict for {key buffers} $mouths {
-    lassign $key channel side
+    lassign $key channel side home
     lassign [lindex $channels $channel] left right
+    if {$home ne ""} {
+      lassign [lindex $channels $home] home_left home_right
+      if {$home < $channel} {
+        lassign [list $home_right $left] left right
+      } else {
+        lassign [list $right $home_left] left right
+      }
+    }
     set left [expr {$left + [ord::microns_to_dbu 1.0]}]
-    set pitch [expr {double($right - [ord::microns_to_dbu 1.0] - $left) / [llength $buffers]}]
+    set width [expr {$right - [ord::microns_to_dbu 1.0] - $left}]
+    set pitch [expr {double($width) / [llength $buffers]}]
+    set row_count [expr {max(4, int(ceil([llength $buffers] * [ord::microns_to_dbu 1.0] / double($width))))}]
     set index 0
     foreach buffer [lsort -integer -index 0 $buffers] {
       lassign $buffer x net loads
       set x [expr {$left + ($index + 0.5) * $pitch}]
-      set rows [expr {($index % 4) * $row_height}]
+      set rows [expr {($index % $row_count) * $row_height}]
       if {$side eq "top"} {
         set y [expr {$rows_top + [ord::microns_to_dbu 1.5] + $rows}]
       } else {
