@@ -42,21 +42,23 @@ set stack_keepout 1
 # Left free, timing-driven placement put it by the result pins in the south strip, and every
 # path from it then crossed the die twice (south to the slot lookup, back to the mask
 # partition's write pins), for -158 ps.
-dict lappend level_plan fences [dict create name slot_lookup cells {res_slot_q*_reg} \
+# The registered grants join it, because they start the same lookup (r1_good, the slot clears
+# and C1's slot check). Left free, they were placed in the channel west of the mask partition
+# at y 146 um, and the C1 cone was then split across the top of the mask partition. Its wires
+# over the mask partition ran four to six times their length on the global routes, and the
+# slot entries' clock gates fell to -83.0 ps and c1_kind to -65.9 ps at ss (run R44).
+dict lappend level_plan fences [dict create name slot_lookup cells {res_slot_q*_reg res_grant_q*_reg} \
   box {186.84 180.90 191.16 182.52}]
-# The debug read's cancel register (r1_hit) decodes the result slot as the merge-now selects
-# do, and joins their fence. Placed away from the south pins, the write's cancel register had
-# pulled the decode along: 135 ps of wire and 408 ps of slew from result0_slot to the selects,
-# -73.6 ps at global route (run R15). Left free, the read's copy was placed 160 um north of the
-# result pins, and the merge-now selects fell to -42.1 ps after placement (run R23).
-set fences {}
-foreach fence [dict get $level_plan fences] {
-  if {[dict get $fence name] eq "merge_now"} {
-    dict lappend fence cells r1_hit_reg
-  }
-  lappend fences $fence
-}
-dict set level_plan fences $fences
+# Fence the registers that take the debug register's hit at the result pins (r0_holds_access)
+# beside the slot lookup, above the mask partition: the read's cancel (r1_hit) and the debug
+# state machine with its acknowledge and iss_hold. The hit selects one of the slot tables'
+# match bits by the slot at the pins, so it is formed in the north strip. With r1_hit fenced by
+# the result pins and the state machine in the channel west of the mask partition, the hit
+# crossed the die twice and the top of the mask partition once more on its way to the write
+# strobes: -84.7 ps into r1_hit and -120.3 ps into debug_write_even[3] at ss (run R44).
+dict lappend level_plan fences [dict create name debug_state \
+  cells {r1_hit_reg u_debug_core.state_q*_reg core_ack_reg iss_hold_reg} \
+  box {192.24 175.23 196.56 176.85}]
 # Fence each lane's read rows and enables (rd_row_*, rd_en_*) in the north strip over the
 # lane's read pins, which lie 29.8 to 33.6 um from the lane's west edge. One shared select had
 # driven all four lanes from the issue logic, and reached lane 3's macros 193.1 ps late at ss
