@@ -572,6 +572,9 @@ proc partition_excess {target} {
 # The registers' tree as it hangs on the root now: a tree root that the repeaters have put
 # behind a chain is reached through the chain's first repeater. Moving the tree root itself
 # left that repeater driving nothing (clkrep_29 in run R17) and the root's wire unrepeated.
+# A slew split of the root's net (clkslew_*) also drives partition and port branches, which
+# must not take the head's delay, so the tree root, or its first repeater, leaves the split
+# instead. The walk used to stop with an error at such a split.
 proc tree_loads {} {
   global tree_roots clock_net
   set loads {}
@@ -579,6 +582,9 @@ proc tree_loads {} {
     set load $iterm
     while {[$load getNet] ne $clock_net} {
       set driver [[$load getNet] getFirstOutput]
+      if {$driver ne "NULL" && [string match clkslew_* [[$driver getInst] getName]]} {
+        break
+      }
       if {$driver eq "NULL" || ![string match clkrep_* [[$driver getInst] getName]]} {
         error "tree root [[$iterm getInst] getName] is not on the root's net or behind its repeaters"
       }
