@@ -200,6 +200,13 @@ R44   93a3156   vrf_top    clock tree   -147.3    -5543.5  +1.6       \-       \
 R44   3df7393   vrf_top    clock tree   -147.3    -2597.4  -27.6      \-       \-     \-          r44_slew_margin_top_hold
 R44   4c02a1b   vrf_top    global route -329.6    -5930.0  -5.2       0        \-     \-          r44_slew_margin_top_hold
 R44   4c02a1b   vrf_top    detail route \-        \-       \-         0        1120   \-          r44_slew_margin_top_hold
+R45   trial     vrf_lane   clock tree   -5.5      -60.6    -8.4       \-       \-     \-          r45_lane_channel_detours
+R45   trial     vrf_lane   global route \-        \-       \-         836      \-     \-          r45_lane_channel_detours
+R45   trial     vrf_lane   clock tree   -13.3     -70.4    -7.3       \-       \-     \-          r45_lane_channel_detours
+R45   trial     vrf_lane   global route \-        \-       \-         1,579    \-     \-          r45_lane_channel_detours
+R45   9f57bfd   vrf_lane   clock tree   -12.1     -43.6    -8.6       \-       \-     \-          r45_lane_channel_detours
+R45   see rec.  vrf_mask   ECO          +36.1     0        +2.4       0        0      \-          r45_lane_channel_detours
+R45   trial     vrf_top    placement    -0.8      \-       -78.9      \-       \-     \-          r45_lane_channel_detours
 ===== ========= ========== ============ ========= ======== ========== ======== ====== =========== ==========
 
 Areas are placed standard-cell area without macros, taps or fill. Rows marked ``trial`` ran
@@ -233,3 +240,6 @@ R39's first top row is the threshold step tried on a copy of R37's routed top be
 R43 rebuilt every level from empty under ``make``. Its first lane tree row is the tree stage before its clock-slew step; its second lane global-route row is a copy of the stage outside ``make`` that routes every net again after the repair (no overflow). Its lane rows up to the trials ran on hold budgets that the run then changed; the rows at ``5ba5c48`` and ``6203cd0`` ran on the new ones, and the detailed-route trial, stopped in round 1, on the copy with the earlier budgets. The top ran on lane views written from the lane's tree stage and mask views from the mask's global route (``VIEW_DIR``), with estimated wires; its place row is the second form of the merge-now mend. The lane's global-route row is its repair's hold; the stage failed on congestion.
 
 R44 reran the mask from its tree stage, the lane from its floorplan and the top to global routing under ``make``. Its first lane tree row is the trial without the tree builder's gate balance, stopped in its repair (setup -208.0 ps before repair). The lane's detailed-route row is the count at the tenth iteration of round 2, when it was stopped (round 1 ended at 546). The top's detailed route ran on its global route for its figures only and was stopped in round 1 at its tenth iteration. The mask's first ECO row is the repeater behind the ICGx5 (hold -8.6 ps at ff on its final stage), the second the gate copy that replaced it. The top ran on lane views from this run's lane tree stage and the mask's views of R43's final stage (``VIEW_DIR``); its first tree row is the hold repair without a guard, the second the committed guard by driver slack, and its global route the second form of the buffers at the loads (the first stopped on ``EST-0104``).
+
+
+R45 reran the mask and the lane from their floorplans under ``make``. Its first two lane rows are the trial with the gates copied into the channels, the next two the same with the macro rows 2.16 um lower; both global routes stopped on overflow. The mask's rows ran on the plan of commit ``9f57bfd`` and, from its tree stage, on ``channels.tcl`` before that commit, which splits no net at a level without macro columns. The top's placement row ran outside the repository's build folder on R44's lane views with the fences of commit ``7a2725a``.

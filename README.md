@@ -8,16 +8,18 @@ result and load return as a merge under the byte enables of its operation.
 
 ![Routed top level with its five partitions (run R34 trial, with the lanes of run R27)](runs/vrf_top_route.png)
 
-The design is **not signed off**, and release 1.0 has not been made. Run R44 (record
-`runs/r44_slew_margin_top_hold.rst`) reran the mask from its tree stage, the lane from its
-floorplan and the top to global routing under `make`, on the current RTL. The mask partition
-signs off on it (`SIGNOFF PASS`), now with every clock pin within the SDC's clock-path limit at
-every corner. The lane's global route has no overflow (setup -15.8 ps at ss, hold -9.6 ps at ff),
-but its detailed routing ended round 1 at 546 markers, most of them in the mouth of the hi
-channel, and was stopped in its second round at 453 markers. The top ran to global routing on
-lane views written from the lane's tree stage (`VIEW_DIR`). So the lane and the top have no
-final stage, sign-off, flat timing or hand-off views on the current RTL and flow, and their
-layout figures below come from earlier runs or stop at global routing. Every open item stands in
+The design is **not signed off**, and release 1.0 has not been made. Run R45 (record
+`runs/r45_lane_channel_detours.rst`) reran the mask and the lane from their floorplans under
+`make`. The mask's rerun reproduced R44's layout figures, and its sign-off is in the table below.
+The lane's detailed routing of R44 had stopped in the mouth of the hi channel, where 131 detour
+buffers, most of them of nets from the lo channel, stood in four rows. Those now stand under or over
+the macro column between the channels, and the lane's macro rows are 2.16 um lower. The lane's
+new tree stage has no detour buffer left in either mouth's band, but its routing, ECO, final
+stage and sign-off have not run yet. The top's fences were changed for the result pins' paths
+(R44 at global routing: -120.3 ps into the debug write strobes, -84.7 ps into `r1_hit`), which at
+placement reads -0.8 ps, but the top has not run past placement with them. So the lane and the
+top have no final stage, sign-off, flat timing or hand-off views on the current RTL and flow, and
+their layout figures below come from earlier runs or stop at global routing. Every open item stands in
 `signoff/pending`, keyed to the sign-off items that it covers, with its best figure and cause.
 
 The RTL is frozen at commit `413d3a7`. Changes since, all in the top and each with the report
@@ -70,7 +72,7 @@ in `signoff/pending`:
 | `vrf_lane:clocks:port_skew/*/SS/clk` | 73.5 ps against 55.6 ps (R38) | port registers on the channel mouths' leaves; R44's tree stage reads 47.7 ps of skew at ss |
 | `vrf_lane:ir:drop/*` | 0.544% and 0.551% against 0.4% (R38) | supply stacks dropped by detailed routing (R40); the routing stage keeps them since R43 (probe 0.33%) |
 | `vrf_top:slack:*`, `vrf_top:electrical:slew/*`, `vrf_top:levels:vrf_lane` | -329.6 ps at ss at global routing on views (R44) | the lanes' scan outputs against their functional bound, where the lane view's clock-to-output arc carries the lane's internal latency that flat timing leaves out; the result pins' paths into the debug core's write strobes and `r1_hit` (-120.3 and -84.7 ps) and `res_slot_q` into the issue slots' clock gates (-83.0 ps); hold -5.2 ps at ff |
-| `vrf_top:drc:deck` | 792 M4.W.3 in R18's lane columns, legal alone since R22 | to be confirmed by the top's DRC on its final stage |
+| `vrf_top:drc:rule/M4.W.3`, `rule/M4.AUX.3`, `rule/M4.W.5` | 792, 6 and 2 markers in R18's lane columns, at vias whose M4 pads are legal alone since R22 | rows to be removed if the top's DRC on its final stage finds none |
 | `clock_slew` (own check) | mask passes (R44) | the lane and the top have no final stage on the current flow |
 | `hold_budgets` (own) | lane `ld_data` -39.2 ps at ff (R43) | budgets taken from the top's global route with estimated wires; to be confirmed on a routed top |
 | `flat_timing`, `view_agreement`, `ir_shares` | R18, R25, R38 figures | need the lane's and top's final stages |
