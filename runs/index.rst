@@ -205,7 +205,9 @@ R45   trial     vrf_lane   global route \-        \-       \-         836      \
 R45   trial     vrf_lane   clock tree   -13.3     -70.4    -7.3       \-       \-     \-          r45_lane_channel_detours
 R45   trial     vrf_lane   global route \-        \-       \-         1,579    \-     \-          r45_lane_channel_detours
 R45   9f57bfd   vrf_lane   clock tree   -12.1     -43.6    -8.6       \-       \-     \-          r45_lane_channel_detours
+R45   9f57bfd   vrf_lane   global route -60.5     \-       -19.6      0        \-     \-          r45_lane_channel_detours
 R45   see rec.  vrf_mask   ECO          +36.1     0        +2.4       0        0      \-          r45_lane_channel_detours
+R45   see rec.  vrf_mask   sign-off     +35.6     \-       +2.4       \-       0      4,010       r45_lane_channel_detours
 R45   trial     vrf_top    placement    -0.8      \-       -78.9      \-       \-     \-          r45_lane_channel_detours
 ===== ========= ========== ============ ========= ======== ========== ======== ====== =========== ==========
 

@@ -51,16 +51,29 @@ Setup at ss after repair (ps)     -10.0      -12.1
 Hold at ff after repair (ps)      -35.0      -8.6
 ================================= ========== ==========
 
-The first global route of R45's lane tree has no overflow. The routing stage's repair and its
-second full route, the detailed route, the ECO and everything after them did not run in this
-session, so it is not known yet whether the lane now routes.
+The lane's global route has no overflow, but after its repair (741 cells, ``RSZ-0062`` and
+``RSZ-0066``) setup reads -60.5 ps at ss (``sel_load_c[1]`` into
+``u_load_merge.gen_entry[6].keep_entry[117]``) and hold -19.6 ps at ff (``dbg_wdata[33]`` into
+``u_sram_c_even_lo``), against -15.8 and -9.6 ps in R44. The cause was not read: the lower macro
+rows leave the south region 2.16 um less, and the detours between the columns lengthen some
+nets. The detailed route, the ECO and everything after them did not run, so it is not known yet
+whether the lane now routes.
 
 Mask
 ----
 
 The mask's rerun reproduced R44's figures: ECO setup +36.1 ps at ss, hold +2.4 ps at ff, clock-pin
 slew 59.6 ps at ss, no router marker. Its tree and routing stages read ``channels.tcl`` before
-commit ``9f57bfd``, so a later ``make`` runs them again. Its sign-off is below.
+commit ``9f57bfd``, so a later ``make`` runs them again. Sign-off of its final stage:
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   figures: ... power_mw=7.1998 period_ns=1.111 setup_slack_ns=0.035572 hold_slack_ns=0.002361 ...
+   SIGNOFF PASS vrf_mask: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+The own checks (clock slew, SLVT share, scan chains, utilization, pin table) and the views were
+not run on this final stage; they passed on R44's, whose figures it repeats.
 
 Top
 ---

@@ -10,12 +10,12 @@ result and load return as a merge under the byte enables of its operation.
 
 The design is **not signed off**, and release 1.0 has not been made. Run R45 (record
 `runs/r45_lane_channel_detours.rst`) reran the mask and the lane from their floorplans under
-`make`. The mask's rerun reproduced R44's layout figures, and its sign-off is in the table below.
+`make`. The mask's rerun reproduced R44's layout figures and signs off again (`SIGNOFF PASS vrf_mask`).
 The lane's detailed routing of R44 had stopped in the mouth of the hi channel, where 131 detour
 buffers, most of them of nets from the lo channel, stood in four rows. Those now stand under or over
 the macro column between the channels, and the lane's macro rows are 2.16 um lower. The lane's
 new tree stage has no detour buffer left in either mouth's band, but its routing, ECO, final
-stage and sign-off have not run yet. The top's fences were changed for the result pins' paths
+stage and sign-off have not run yet, and its global route reads -60.5 ps of setup at ss and -19.6 ps of hold at ff after repair (R44: -15.8 and -9.6 ps). The top's fences were changed for the result pins' paths
 (R44 at global routing: -120.3 ps into the debug write strobes, -84.7 ps into `r1_hit`), which at
 placement reads -0.8 ps, but the top has not run past placement with them. So the lane and the
 top have no final stage, sign-off, flat timing or hand-off views on the current RTL and flow, and
@@ -37,7 +37,7 @@ estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Sign-off verdict | `SIGNOFF PASS` at every level | mask PASS, 28 checks passed; lane FAIL, no final stage on the current flow (R38's final stage ended OPEN on ir, slack and clocks); top not run on the current RTL | R44 `b8ef1a5`, R38 |
+| Sign-off verdict | `SIGNOFF PASS` at every level | mask PASS, 28 checks passed (R45, as in R44); lane FAIL, no final stage on the current flow (R38's final stage ended OPEN on ir, slack and clocks); top not run on the current RTL | R44 `b8ef1a5`, R38 |
 | Core clock, setup at SS with OCV | 1.111 ns | mask +35.6 ps; lane +0.6 ps on R38's final stage, -15.8 ps at R44's global routing; top -329.6 ps at global routing on views (lanes' scan outputs against their functional bound, see `signoff/pending`), -120.3 ps on the result pins' paths into the debug core | R44 `b8ef1a5`, R38, R44 |
 | Hold at SS and FF, 8 ps uncertainty | met | mask +2.4 ps at ff; lane -1.7 ps at ff on one scan link (R38), -9.6 ps at R44's global routing; top -5.2 ps at ff at global routing | R44 `b8ef1a5`, R38, R44 |
 | Throughput | one operation a cycle | `ops_per_cycle` 1.000 on the sustained workload, at D = 3, 4, 5 and 6 | R12, R33 |
