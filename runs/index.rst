@@ -209,6 +209,14 @@ R45   9f57bfd   vrf_lane   global route -60.5     \-       -19.6      0        \
 R45   see rec.  vrf_mask   ECO          +36.1     0        +2.4       0        0      \-          r45_lane_channel_detours
 R45   see rec.  vrf_mask   sign-off     +35.6     \-       +2.4       \-       0      4,010       r45_lane_channel_detours
 R45   trial     vrf_top    placement    -0.8      \-       -78.9      \-       \-     \-          r45_lane_channel_detours
+R46   e0d1ae9   vrf_lane   detail route -105.5    -5918.5  -14.0      0        4      \-          r46_lane_routed_top_fences
+R46   e0d1ae9   vrf_lane   ECO          -24.7     \-       -7.5       \-       110    \-          r46_lane_routed_top_fences
+R46   e0d1ae9   vrf_top    placement    -23.7     -55.4    -51.6      \-       \-     2,042.9     r46_lane_routed_top_fences
+R46   e0d1ae9   vrf_top    clock tree   -10.9     -42.4    -25.1      \-       \-     \-          r46_lane_routed_top_fences
+R46   e0d1ae9   vrf_top    global route -57.2     -194.8   -4.2       0        \-     \-          r46_lane_routed_top_fences
+R46   e0d1ae9   vrf_top    detail route \-        \-       \-         0        83     \-          r46_lane_routed_top_fences
+R46   93f9ee0   vrf_lane   clock tree   -4.5      -22.7    -8.3       \-       \-     \-          r46_lane_routed_top_fences
+R46   93f9ee0   vrf_lane   global route -0.9      \-       -8.1       0        \-     \-          r46_lane_routed_top_fences
 ===== ========= ========== ============ ========= ======== ========== ======== ====== =========== ==========
 
 Areas are placed standard-cell area without macros, taps or fill. Rows marked ``trial`` ran
@@ -245,3 +253,5 @@ R44 reran the mask from its tree stage, the lane from its floorplan and the top 
 
 
 R45 reran the mask and the lane from their floorplans under ``make``. Its first two lane rows are the trial with the gates copied into the channels, the next two the same with the macro rows 2.16 um lower; both global routes stopped on overflow. The mask's rows ran on the plan of commit ``9f57bfd`` and, from its tree stage, on ``channels.tcl`` before that commit, which splits no net at a level without macro columns. The top's placement row ran outside the repository's build folder on R44's lane views with the fences of commit ``7a2725a``.
+
+R46 took the lane from R45's global route to detailed routing and its ECO, and the top from its floorplan to detailed routing, under ``make``. The lane's detailed-route row gives the timing that its ECO read on the routed wires before repair, and its ECO row the timing after the repair and the markers of its routes in round 2, where they held for seven iterations and the stage was stopped. The top ran on lane views written from R46's lane global route and the mask's views of R44's final stage (``VIEW_DIR``); its detailed-route row is the count after the fifteenth of round 1's sixteen iterations, when it was stopped. The lane rows at ``93f9ee0`` are the trial with the macro rows back up, run under ``make`` in a worktree with that commit's files before it was committed.

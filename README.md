@@ -8,18 +8,22 @@ result and load return as a merge under the byte enables of its operation.
 
 ![Routed top level with its five partitions (run R34 trial, with the lanes of run R27)](runs/vrf_top_route.png)
 
-The design is **not signed off**, and release 1.0 has not been made. Run R45 (record
-`runs/r45_lane_channel_detours.rst`) reran the mask and the lane from their floorplans under
-`make`. The mask's rerun reproduced R44's layout figures and signs off again (`SIGNOFF PASS vrf_mask`).
-The lane's detailed routing of R44 had stopped in the mouth of the hi channel, where 131 detour
-buffers, most of them of nets from the lo channel, stood in four rows. Those now stand under or over
-the macro column between the channels, and the lane's macro rows are 2.16 um lower. The lane's
-new tree stage has no detour buffer left in either mouth's band, but its routing, ECO, final
-stage and sign-off have not run yet, and its global route reads -60.5 ps of setup at ss and -19.6 ps of hold at ff after repair (R44: -15.8 and -9.6 ps). The top's fences were changed for the result pins' paths
-(R44 at global routing: -120.3 ps into the debug write strobes, -84.7 ps into `r1_hit`), which at
-placement reads -0.8 ps, but the top has not run past placement with them. So the lane and the
-top have no final stage, sign-off, flat timing or hand-off views on the current RTL and flow, and
-their layout figures below come from earlier runs or stop at global routing. Every open item stands in
+The design is **not signed off**, and release 1.0 has not been made. Run R46 (record
+`runs/r46_lane_routed_top_fences.rst`) took the lane from R45's global route through detailed
+routing and into its ECO, and the top from its floorplan to detailed routing on lane views from
+that global route. The lane now routes in detail to 4 markers (R44 stopped at 546 to 749, most in
+the hi channel's mouth), but on its routed wires setup reads -105.5 ps at ss before the ECO's
+repair and -24.7 ps after it, and hold -7.5 ps at ff, all at the macros' write-data pins, and the
+ECO's routes of its repair held at 110 markers in round 2, all at the foot of the bottom macro
+row, and were stopped. The top's new fences meet the result pins' paths at global routing (worst path other than a
+lane scan output -26.0 ps at ss, R44 -120.3 ps; hold -4.2 ps at ff), but its detailed routing
+stood at 83 markers in the north strip above the mask partition when it was stopped. A lane trial
+with the macro rows 2.16 um higher again, as in R44, reads -0.9 ps of setup at ss and -8.1 ps of
+hold at ff after its global route's repair (R45's rows: -60.5 and -19.6 ps), and the plan has
+those rows again; it has not been routed in detail. So the lane
+and the top have no final stage, sign-off, flat timing or hand-off views on the current RTL and
+flow, and their layout figures below come from earlier runs or stop before the final stage. The
+mask's final stage is R45's, which signs off (`SIGNOFF PASS vrf_mask`). Every open item stands in
 `signoff/pending`, keyed to the sign-off items that it covers, with its best figure and cause.
 
 The RTL is frozen at commit `413d3a7`. Changes since, all in the top and each with the report
@@ -38,8 +42,8 @@ estimates.
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Sign-off verdict | `SIGNOFF PASS` at every level | mask PASS, 28 checks passed (R45, as in R44); lane FAIL, no final stage on the current flow (R38's final stage ended OPEN on ir, slack and clocks); top not run on the current RTL | R44 `b8ef1a5`, R38 |
-| Core clock, setup at SS with OCV | 1.111 ns | mask +35.6 ps; lane +0.6 ps on R38's final stage, -15.8 ps at R44's global routing; top -329.6 ps at global routing on views (lanes' scan outputs against their functional bound, see `signoff/pending`), -120.3 ps on the result pins' paths into the debug core | R44 `b8ef1a5`, R38, R44 |
-| Hold at SS and FF, 8 ps uncertainty | met | mask +2.4 ps at ff; lane -1.7 ps at ff on one scan link (R38), -9.6 ps at R44's global routing; top -5.2 ps at ff at global routing | R44 `b8ef1a5`, R38, R44 |
+| Core clock, setup at SS with OCV | 1.111 ns | mask +35.6 ps; lane +0.6 ps on R38's final stage, -24.7 ps on R46's routed wires after the ECO's repair (macros' write data); top -57.2 ps at R46's global routing on views (a lane scan output against its functional bound, see `signoff/pending`), -26.0 ps on the worst other path | R44 `b8ef1a5`, R38, R46 |
+| Hold at SS and FF, 8 ps uncertainty | met | mask +2.4 ps at ff; lane -1.7 ps at ff on one scan link (R38), -7.5 ps on R46's routed wires after the ECO's repair; top -4.2 ps at ff at R46's global routing | R44 `b8ef1a5`, R38, R46 |
 | Throughput | one operation a cycle | `ops_per_cycle` 1.000 on the sustained workload, at D = 3, 4, 5 and 6 | R12, R33 |
 | Operand latency | at the south edge by C4 | C4, checked on every bundle by the testbench | R02, R33 |
 | Result to dependent | next cycle, merged | merge-now path, checked at every bypass distance | R02, R33 |
@@ -55,7 +59,7 @@ estimates.
 | Clock-pin slew at registers | 60 ps at TT | mask 43.0 ps at tt (R44); the own check of every tree pin at every corner against the SDCs' limits: see `clock_slew` in `signoff/pending` | R44 `b8ef1a5` |
 | Port-register skew | 55.6 ps from the mean at SS | mask 51.7 ps (R44); lane 73.5 ps on 12 of 5,276 port registers (R38), 47.7 ps of skew at R44's tree stage | R44 `b8ef1a5`, R38 |
 | Static IR drop | 2% per rail, 0.4% a partition, 1.6% the top | mask 0.164% on VDD and 0.200% on VSS (R44); lane 0.544% and 0.551% on R38 (0.33% and 0.32% in R41's probe with the stack rule that the flow now carries); top 0.95% and 0.63% on R27's lanes | R44, R38, R41, R34 |
-| Routing, DRC, LVS | clean | mask: no router marker, DRC and LVS pass (R44); lane: R38's passed, R44's detailed routing 546 markers after round 1; top: not routed on the current RTL | R44 `b8ef1a5`, R38 |
+| Routing, DRC, LVS | clean | mask: no router marker, DRC and LVS pass (R44); lane: R38's passed, R46's detailed routing 4 markers after six rounds, its ECO's routes 110 in round 2 (stopped); top: R46's detailed routing 83 markers in round 1 (stopped) | R44 `b8ef1a5`, R38, R46 |
 | Power at TT on the workload | estimate | mask 7.2 mW (R44); lane 99.6 mW each (89.8 mW of macros) on R38 | R44 `b8ef1a5`, R38 |
 | Flat timing | SS and FF, every mode | not run on the current RTL; on R16 to R18's routed levels func setup -193.1 ps at ss on a path that the RTL change of R23 takes off | R18, R23 |
 | Hand-off views | `make views` | mask views written from R44's final stage and sign-off's extraction; lane and top views need their final stages | R44 |
@@ -68,10 +72,10 @@ in `signoff/pending`:
 
 | Item | Best figure | Cause and next step |
 |---|---|---|
-| `vrf_lane:slack:hold/*/FF` | -1.7 ps at ff, 3 endpoints (R38) | no final stage of the lane on the current flow; R44's global route leaves -9.6 ps at ff at the macros' write data, where the lo columns' macro clocks come out up to 77.6 ps after the registers' mean on the global routes against +23.7 ps at the tree stage; R44's detailed routing ended round 1 at 546 markers, most in the hi channel's mouth (x 44 to 61 um, y 64 to 81 um) |
+| `vrf_lane:slack:hold/*/FF`, `vrf_lane:slack:setup/func/SS` | hold -1.7 ps at ff, 3 endpoints, setup +0.6 ps (R38) | no final stage of the lane on the current flow; on R46's routed wires after the ECO's repair setup -24.7 ps and hold -7.5 ps at the macros' write-data pins, and the repair's routes held at 110 markers at the foot of the bottom macro row, in the channels' lower mouths, which R45's lower rows made smaller |
 | `vrf_lane:clocks:port_skew/*/SS/clk` | 73.5 ps against 55.6 ps (R38) | port registers on the channel mouths' leaves; R44's tree stage reads 47.7 ps of skew at ss |
 | `vrf_lane:ir:drop/*` | 0.544% and 0.551% against 0.4% (R38) | supply stacks dropped by detailed routing (R40); the routing stage keeps them since R43 (probe 0.33%) |
-| `vrf_top:slack:*`, `vrf_top:electrical:slew/*`, `vrf_top:levels:vrf_lane` | -329.6 ps at ss at global routing on views (R44) | the lanes' scan outputs against their functional bound, where the lane view's clock-to-output arc carries the lane's internal latency that flat timing leaves out; the result pins' paths into the debug core's write strobes and `r1_hit` (-120.3 and -84.7 ps) and `res_slot_q` into the issue slots' clock gates (-83.0 ps); hold -5.2 ps at ff |
+| `vrf_top:slack:*`, `vrf_top:electrical:slew/*`, `vrf_top:levels:vrf_lane` | -57.2 ps at ss at R46's global routing on views | the lanes' scan outputs against their functional bound, where the lane view's clock-to-output arc carries the lane's internal latency that flat timing leaves out; worst other path `access_wdata` into lane 3 at -26.0 ps; hold -4.2 ps at ff; detailed routing stood at 83 markers in the north strip above the mask (R46), where R39's ECO routes stopped at 58 |
 | `vrf_top:drc:rule/M4.W.3`, `rule/M4.AUX.3`, `rule/M4.W.5` | 792, 6 and 2 markers in R18's lane columns, at vias whose M4 pads are legal alone since R22 | rows to be removed if the top's DRC on its final stage finds none |
 | `clock_slew` (own check) | mask passes (R44) | the lane and the top have no final stage on the current flow |
 | `hold_budgets` (own) | lane `ld_data` -39.2 ps at ff (R43) | budgets taken from the top's global route with estimated wires; to be confirmed on a routed top |
