@@ -96,7 +96,12 @@ the standard cells in the north strip (y 174.96 to 187.38 um) in 8 um bins: the 
 248 um hold 0.42 to 0.59 of their area, the highest at x 168 to 192 um over the mask's west half,
 but the bins over lane 2 at x 216 to 248 um hold as much (0.47 to 0.54) and have no marker. The
 markers follow the nets between the mask's north pins, the slot lookup's and debug state's fences
-and the lanes' north pins. The congestion map around them was not read. The top's placement is
+and the lanes' north pins. The congestion map around them was not read. A second probe counted
+the nets whose pins' bounding box crosses the markers' box (x 169 to 225 um, y 174.7 to 185 um):
+2,983, of which 2,657 join top cells only, 133 top cells and the mask, 55 and 30 top cells and
+lanes 1 and 2, 51 top cells and ports, 25 top cells and lanes 2 and 3, and 16 and 16 the mask and
+lanes 1 and 2. The demand comes from the top's own logic packed into the strip over and beside
+the mask (the bins from x 168 to 224 um hold about 2,700 cells), not from nets passing through. The top's placement is
 in ``r46_top_place.png`` (macros dark, flops red, buffers blue): the north strip is full from
 lane 1's east edge to lane 2's west half, over the mask and both channels beside it.
 
@@ -141,5 +146,6 @@ Next
 
 - Lane: route the trial's global route in detail (the rows of ``93f9ee0``), then its ECO, final
   stage, sign-off and views, and read the write-data paths on the routed wires before the ECO.
-- Top: spread the north strip's fences above the mask, or give the strip a placement density
-  limit, and judge it at global routing by the strip's routing demand.
+- Top: spread the top logic of the north strip over the mask to the strip's bins over lanes 1
+  and 2 (a density limit there, or wider fences), and judge it at global routing by the
+  congestion map of the strip.
