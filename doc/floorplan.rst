@@ -124,7 +124,8 @@ keeps the macros' M4 pins on the M4 tracks. With the stack one step lower (north
 run R46), the routed lane missed setup by 105.5 ps before its ECO at the macros' write-data pins,
 and the ECO's hold buffers for those pins left 110 routing markers at the foot of the bottom
 macro row; at the height above, the same flow's global route missed setup by 0.9 ps and hold by
-8.1 ps after repair (run R46). The south
+8.1 ps after repair, but its detailed routing stood at 797 markers in round 1, most in the hi
+channel's lower mouth, when it was stopped (run R46). The height is not settled. The south
 region, 73 um tall, holds the operand muxes and output registers directly above the south pins,
 together with the merge state and the entries, which take most of the lane's flops.
 

@@ -254,4 +254,4 @@ R44 reran the mask from its tree stage, the lane from its floorplan and the top 
 
 R45 reran the mask and the lane from their floorplans under ``make``. Its first two lane rows are the trial with the gates copied into the channels, the next two the same with the macro rows 2.16 um lower; both global routes stopped on overflow. The mask's rows ran on the plan of commit ``9f57bfd`` and, from its tree stage, on ``channels.tcl`` before that commit, which splits no net at a level without macro columns. The top's placement row ran outside the repository's build folder on R44's lane views with the fences of commit ``7a2725a``.
 
-R46 took the lane from R45's global route to detailed routing and its ECO, and the top from its floorplan to detailed routing, under ``make``. The lane's detailed-route row gives the timing that its ECO read on the routed wires before repair, and its ECO row the timing after the repair and the markers of its routes in round 2, where they held for seven iterations and the stage was stopped. The top ran on lane views written from R46's lane global route and the mask's views of R44's final stage (``VIEW_DIR``); its detailed-route row is the count after the fifteenth of round 1's sixteen iterations, when it was stopped. The lane rows at ``93f9ee0`` are the trial with the macro rows back up, run under ``make`` in a worktree with that commit's files before it was committed.
+R46 took the lane from R45's global route to detailed routing and its ECO, and the top from its floorplan to detailed routing, under ``make``. The lane's detailed-route row gives the timing that its ECO read on the routed wires before repair, and its ECO row the timing after the repair and the markers of its routes in round 2, where they held for seven iterations and the stage was stopped. The top ran on lane views written from R46's lane global route and the mask's views of R44's final stage (``VIEW_DIR``); its detailed-route row is the count after the fifteenth of round 1's sixteen iterations, when it was stopped. The lane rows at ``93f9ee0`` are the trial with the macro rows back up, run under ``make`` in a worktree with that commit's files before it was committed; its detailed route was stopped in round 1 at 797 markers (no row).

@@ -128,9 +128,25 @@ Overflow                                        0          0
 
 The trial's worst setup path after repair ends at ``u_sram_c_even_hi``'s pins, and its worst hold
 paths run from ``dbg_wdata[59]`` and ``dbg_wdata[49]`` into the c and b copies' lo macros (-8.1
-and -6.8 ps at ff). The plan takes these rows again (commit ``93f9ee0``). The trial's detailed
-routing was started after it and did not finish; the lane has not been routed in
-detail with them.
+and -6.8 ps at ff). The plan takes these rows again (commit ``93f9ee0``).
+
+The trial's detailed routing (8 threads) was stopped in round 1 at the end of the run. At its
+eleventh count it stood at 797 markers, against 220 for the lower rows at the same count, and at
+its ninth (the last report written) 981 of its 1,217 markers stood in the hi channel's lower mouth
+(x 40 to 62 um, y 60 to 82 um), the place where R44's routing stopped. So the higher rows give the
+write-data paths their timing back at global routing but bring back the hi mouth's congestion,
+which the lower rows had cleared. Which of the two the lane keeps is not settled; the plan's rows
+stand until a routed lane decides it.
+
+=================== ========================= =========================
+Round 1, count      Lower rows (R45, routed)  Higher rows (trial)
+=================== ========================= =========================
+1st                 21,350                    23,136
+4th                 2,350                     3,347
+9th                 691                       1,217
+11th                220                       797
+end of round        10                        \-
+=================== ========================= =========================
 
 Not run
 -------
@@ -144,8 +160,10 @@ run the mask again from its floorplan.
 Next
 ----
 
-- Lane: route the trial's global route in detail (the rows of ``93f9ee0``), then its ECO, final
-  stage, sign-off and views, and read the write-data paths on the routed wires before the ECO.
+- Lane: the bottom mouth's room decides both the write data's timing and the hi mouth's
+  routing. Read the hi mouth's nets on the trial's routes against those of the lower rows, and
+  the write-data paths on the lower rows' routed wires, before choosing the rows; then the ECO,
+  final stage, sign-off and views.
 - Top: spread the top logic of the north strip over the mask to the strip's bins over lanes 1
   and 2 (a density limit there, or wider fences), and judge it at global routing by the
   congestion map of the strip.

@@ -20,7 +20,9 @@ lane scan output -26.0 ps at ss, R44 -120.3 ps; hold -4.2 ps at ff), but its det
 stood at 83 markers in the north strip above the mask partition when it was stopped. A lane trial
 with the macro rows 2.16 um higher again, as in R44, reads -0.9 ps of setup at ss and -8.1 ps of
 hold at ff after its global route's repair (R45's rows: -60.5 and -19.6 ps), and the plan has
-those rows again; it has not been routed in detail. So the lane
+those rows again, but its detailed routing stood at 797 markers at the eleventh count of round 1
+(the lower rows: 220), most in the hi channel's lower mouth, when it was stopped; the rows are
+not settled. So the lane
 and the top have no final stage, sign-off, flat timing or hand-off views on the current RTL and
 flow, and their layout figures below come from earlier runs or stop before the final stage. The
 mask's final stage is R45's, which signs off (`SIGNOFF PASS vrf_mask`). Every open item stands in
