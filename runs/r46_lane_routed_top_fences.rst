@@ -1,5 +1,5 @@
 R46: lane routed on the detours between the columns, top routed on its new fences
-==============================================================================
+=================================================================================
 
 This run took the lane from R45's global route (commit ``9f57bfd``) through detailed routing
 and into its ECO under ``make`` (routes on 8 threads), and the top from its floorplan to
@@ -106,7 +106,7 @@ in ``r46_top_place.png`` (macros dark, flops red, buffers blue): the north strip
 lane 1's east edge to lane 2's west half, over the mask and both channels beside it.
 
 Lane trial: the macro rows back up
----------------------------------
+----------------------------------
 
 The routed lane's misses and the ECO's markers stand at the bottom macro row's write-data pins
 and at its foot, where R45 had taken 2.16 um from the south region. The trial put the macro rows
