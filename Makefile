@@ -20,7 +20,7 @@ FLOW_COMMON = flow/plan.json flow/scripts/platform.tcl flow/settings/$(1).tcl
 SYNTH_FILES = flow/synth/synth.tcl flow/synth/vrf_clock_gate.v $(wildcard designs/*.json)
 SDC_FILES = $(wildcard flow/sdc/$(1)*.sdc)
 
-.PHONY: all synth floorplan pdn place bumps bumps-check signoff views early bench vectors vectors-check model-test xcheck read-cancel write-cancel check-plan ci clean
+.PHONY: all synth floorplan pdn place bumps bumps-check signoff views early bench vectors vectors-check model-test xcheck read-cancel write-cancel wdata-hold check-plan ci clean
 .SECONDARY:
 
 all: place
@@ -135,6 +135,9 @@ read-cancel:
 write-cancel:
 	bash tb/run_cancel.sh write
 
+wdata-hold:
+	bash tb/run_wdata_hold.sh
+
 check-plan: build/vrf_lane/3_gpl.odb
 	openroad -no_init -exit -python flow/scripts/check_plan.py vrf_lane build/vrf_lane/3_gpl.odb
 
@@ -144,14 +147,14 @@ check-plan-%: build/%/3_place.odb
 vectors-check:
 	rm -rf build/cases && mkdir -p build/cases
 	$(PYTHON) model/make_cases.py --out build/cases
-	diff -r --exclude=checks build/cases tests/cases
+	diff -r --exclude=checks --exclude=patches build/cases tests/cases
 
 # continuous integration
 function-%:
 	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/$*.function
 
 ci:
-	$(MAKE) model-test vectors-check xcheck read-cancel write-cancel checks-test
+	$(MAKE) model-test vectors-check xcheck read-cancel write-cancel wdata-hold checks-test
 	$(foreach level,$(LEVELS),$(MAKE) function-$(level) &&) true
 	$(MAKE) check-plan early VIEW_SOURCE=placed
 	@echo "ci: every check passed"
