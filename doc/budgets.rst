@@ -173,6 +173,34 @@ fenced in the south strip next to the result slot pins, 141 to 143 um from the p
 3 and 63 um from those of lanes 1 and 2. The placed top (run R05) gives an arrival at the lane's
 pin of 255 ps at most (lane 0), so the budget is 255 ps plus a fifth, rounded to 310 ps.
 
+Debug write data
+~~~~~~~~~~~~~~~~
+
+``dbg_wdata`` is timed over two cycles. It comes from the top's access field register
+(``access_wdata``), which loads in the cycle after a debug request is seen and holds until the
+state machine has returned to idle. A lane's macros take the data at the edge that ends a cycle
+with ``wr_even_dbg`` or ``wr_odd_dbg`` at 1, and the register changes neither at the edge that
+starts such a cycle nor at the edge that ends it. An assertion bound into the debug core checks
+both on every run of the top-level testbench (``make wdata-hold``, part of ``make ci``), and the
+same target shows it failing on two copies of the debug core that break the rule. In some writes
+the register changes exactly two edges before the macros take it, so two cycles is the limit.
+
+The lane's functional SDC sets a multicycle of 2 for setup from ``dbg_wdata`` and moves the hold
+check to the edge before the launch. The top's sets the same from ``access_wdata`` through the
+lanes' ``dbg_wdata`` pins. The timing views leave the exception out, so the top applies it once.
+The path into the mask partition keeps one cycle, because a debug mask write can come in the first
+cycle after the register loads.
+
+Scan shift keeps the one-cycle hold check at ``dbg_wdata``, with the minimum input delay of
+the table below. The functional repair no longer sees it, so the lane's routing stage and ECO give
+each port that misses it delay cells on the port's own net, between its input buffer and its
+fan-out (``flow/scripts/shift_hold.tcl``), where they delay no other input's path.
+
+With the one-cycle check in both modes, hold repair had put up to three HB4xp67 cells (101 to
+150 ps each at ss) on the write-data nets for the -20 ps minimum input delay. They stood on nets
+that the debug write strobes share, and setup at the macros' write data read -105.5 ps on the
+routed lane of run R46 before its ECO.
+
 Mask partition
 --------------
 

@@ -6,7 +6,7 @@ cts: $(foreach part,$(PARTITIONS),build/$(part)/4_cts.odb)
 route: $(foreach part,$(PARTITIONS),build/$(part)/5_route.odb)
 final: $(foreach part,$(PARTITIONS),build/$(part)/6_final.gds)
 
-ROUTE_FILES = flow/scripts/route.tcl flow/scripts/channels.tcl flow/scripts/stacks.tcl flow/scripts/route_rounds.sh $(call FLOW_COMMON,$(1)) $(call SDC_FILES,$(1))
+ROUTE_FILES = flow/scripts/route.tcl flow/scripts/channels.tcl flow/scripts/stacks.tcl flow/scripts/shift_hold.tcl flow/scripts/route_rounds.sh $(call FLOW_COMMON,$(1)) $(call SDC_FILES,$(1))
 
 build/%/4_cts.odb: build/%/3_place.odb flow/scripts/cts.tcl flow/scripts/clock_slew_repair.tcl flow/scripts/scan_restitch.tcl flow/scripts/channels.tcl $$(call FLOW_COMMON,$$*) $$(call SDC_FILES,$$*)
 	$(STAGE) --name $*-cts --inputs $^ --outputs $@ --log build/$*/logs/4_cts.log -- \

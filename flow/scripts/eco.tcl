@@ -323,6 +323,7 @@ proc block_pin_free_edges {rerouted} {
 
 # setup_critical_nets and hold_buffers_at_loads
 source [file join [file dirname [info script]] hold_repair.tcl]
+source [file join [file dirname [info script]] shift_hold.tcl]
 
 # The pins on each signal net, by net name. The repair's pin swaps change these alone (six in the
 # lane's ECO of run R38), and its buffers those of the nets that they split.
@@ -623,6 +624,7 @@ if {!$capped && ($setup_before < 0 || $hold_before < $eco_hold_margin || $slew_b
   hold_buffers_at_loads $eco_hold_margin 150 HB1xp67$lvt_suffix 3 eco_hold
   unset_dont_touch $protected
   set_flow_dont_use
+  delay_shift_hold_ports $eco_hold_margin HB4xp67$lvt_suffix 4 eco_shift_hold {}
 
   # Place only the new and resized cells. The others are locked so that their wires stay.
   set locked {}

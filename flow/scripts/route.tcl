@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] platform.tcl]
 source [file join [file dirname [info script]] channels.tcl]
 source [file join [file dirname [info script]] stacks.tcl]
+source [file join [file dirname [info script]] shift_hold.tcl]
 
 # The two routing stages share this script. ROUTE_STEP=global writes 5_1_global.odb with
 # the repaired netlist and its guides, and ROUTE_STEP=detail runs one round of detailed
@@ -242,6 +243,7 @@ if {$route_step eq "global"} {
   repair_timing -hold -hold_margin $route_hold_margin -setup_margin $setup_margin \
     -max_buffer_percent $hold_buffer_percent
   set_flow_dont_use
+  delay_shift_hold_ports 10 HB4xp67$lvt_suffix 4 shift_hold -global_routing
   set repair_cells [expr {[llength [get_cells *]] - $cells_before}]
   puts "repair after global routing added $repair_cells cells"
   report_checks -path_delay max -scenes ss -group_path_count 5 -format full_clock_expanded \

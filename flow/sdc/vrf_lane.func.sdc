@@ -72,6 +72,17 @@ set write_budget 330
 set_input_delay {*}$outside -max $write_budget [get_ports {wr_even_* wr_odd_*}]
 set debug_data_budget 480
 set_input_delay {*}$outside -max $debug_data_budget [get_ports dbg_wdata*]
+# Debug write data, two cycles (Partition budgets, Debug write data). dbg_wdata comes from the
+# top's access field register, which loads when a debug access starts and holds until it ends. A
+# lane's macros take it at the edge that ends a cycle with wr_even_dbg or wr_odd_dbg at 1, and the
+# register changes neither at the edge that starts that cycle nor at the edge that ends it (an
+# assertion of the top-level testbench). Its only loads in the lane are the macros' write data.
+# Setup is timed over two cycles, and hold against the edge before the launch. The timing views
+# leave the exception to the top, which sets it from the register.
+if {![info exists timing_views]} {
+  set_multicycle_path 2 -setup -from [get_ports dbg_wdata*]
+  set_multicycle_path 2 -hold -from [get_ports dbg_wdata*]
+}
 
 # operands (C4)
 set operand_budget 510

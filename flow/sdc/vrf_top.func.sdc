@@ -34,6 +34,16 @@ set_false_path -hold -from [get_clocks dbg_clk] -to [get_clocks clk]
 # no hold check into the asynchronous debug clock
 set_false_path -hold -from [get_clocks clk] -to [get_clocks dbg_clk]
 
+# debug write data, two cycles
+# access_wdata loads when a debug access starts and holds until the access ends. Every lane's
+# macros take it at the edge that ends a cycle with one of the lane's debug write strobes at 1,
+# and the register changes neither at the edge that starts that cycle nor at the edge that ends
+# it (an assertion checked on the top-level testbench's runs). Setup is timed over two cycles,
+# and hold against the edge before the launch. A debug mask write can come in the first cycle
+# after the register loads, so the path into the mask partition keeps one cycle.
+set_multicycle_path 2 -setup -from [get_cells access_wdata*_reg] -through [get_pins u_lane*/dbg_wdata*]
+set_multicycle_path 2 -hold -from [get_cells access_wdata*_reg] -through [get_pins u_lane*/dbg_wdata*]
+
 # port drivers and loads
 if {![info exists timing_views]} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
