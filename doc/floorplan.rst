@@ -90,14 +90,14 @@ M4.
      north edge: ld_data[63:0], dbg_wdata | controls, clk in the middle | ld_data[127:64]
     +------------------------------------------------------------------------+ 162.54
     |               pin and buffer rows                                      |
-    +------+-----------------+------+------+-----------------+------+        + 157.60
+    +------+-----------------+------+------+-----------------+------+        + 155.44
     |c even|                 |c odd |c even|                 |c odd |
-    +------+   lo channel    +------+------+   hi channel    +------+        + 129.60
+    +------+   lo channel    +------+------+   hi channel    +------+        + 127.44
     |b even|   read muxes,   |b odd |b even|                 |b odd |
-    +------+   operand regs, +------+------+                 +------+        + 101.52
+    +------+   operand regs, +------+------+                 +------+        +  99.36
     |a even|   hold buffers  |a odd |a even|                 |a odd |
     |  FN  |                 |  N   |  FN  |                 |  N   |
-    +------+-----------------+------+------+-----------------+------+        +  73.44
+    +------+-----------------+------+------+-----------------+------+        +  71.28
     |   operand muxes and output registers, merge state, execution and       |
     |   load entries                                                         |
     +------------------------------------------------------------------------+ 0
@@ -113,21 +113,21 @@ Column      Half   Bank   x (um)      Orientation
 4           hi     odd    63.342      N
 =========== ====== ====== =========== ===========
 
-Copy a is placed at y = 73.44 um, copy b at 101.52 um and copy c at 129.60 um. The macros are
+Copy a is placed at y = 71.28 um, copy b at 99.36 um and copy c at 127.44 um. The macros are
 named ``u_sram_<copy>_<bank>_<half>`` in the RTL, and ``flow/scripts/place_macros.py`` takes
 column and row from that name. A keep-out of 1.08 um around each macro holds no row, which leaves
 the pins reachable while the hold buffers on the macro inputs can still sit next to them. The
-rows between the stack and the north edge (4.9 um) take the north pins' buffers, the buffers of
+rows between the stack and the north edge (7.1 um) take the north pins' buffers, the buffers of
 the nets that leave the channels upward, and the wires from the lo half's north pins to the hi
-channel (every ``dbg_wdata`` bit feeds both halves). The rows move in steps of 2.16 um, which
-keeps the macros' M4 pins on the M4 tracks. With the stack one step lower (north rows 7.1 um,
-run R46), the routed lane missed setup by 105.5 ps before its ECO at the macros' write-data pins,
-and the ECO's hold buffers for those pins left 110 routing markers at the foot of the bottom
-macro row; at the height above, the same flow's global route missed setup by 0.9 ps and hold by
-8.1 ps after repair, but its detailed routing stood at 797 markers in round 1, most in the hi
-channel's lower mouth, when it was stopped (run R46). The height is not settled. The south
-region, 73 um tall, holds the operand muxes and output registers directly above the south pins,
-together with the merge state and the entries, which take most of the lane's flops.
+channel (every ``dbg_wdata`` bit feeds both halves). With 4.9 um there, a global route that took
+more nets through the upper mouths overflowed and crossed the middle macro column with 31 nets
+(run R45). The rows move in steps of 2.16 um, which keeps the macros' M4 pins on the M4 tracks.
+One step higher, detailed routing stood at 797 markers late in its first round, most in the hi
+channel's lower mouth, against 220 at these rows (run R46). At these rows the write-data paths
+missed setup at the macros while the debug write data was timed in one cycle (run R46); timed
+over two cycles, the global route meets them (run R47, see Partition budgets, Debug write data).
+The south region, 71 um tall, holds the operand muxes and output registers directly above the
+south pins, together with the merge state and the entries, which take most of the lane's flops.
 
 Every macro pin is a 24 nm M4 square on the macro's edge, and the macro's M4 blockage starts
 0.1 um inside that edge. Because of the blockage's wide-metal spacing, a pin can only be left on

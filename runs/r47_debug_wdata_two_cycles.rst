@@ -1,0 +1,100 @@
+R47: debug write data over two cycles, and the lane's mouths in detailed routing
+================================================================================
+
+This run took the lane from its floorplan to detailed routing under ``make`` (8 threads), and
+the top from its floorplan to global routing under ``make`` (4 threads) on the lane views of R46
+(``VIEW_DIR``). Both ran on the constraints of commit ``918499e``, which times the debug write
+data over two cycles. The lane's macro rows are back at a 71.28, b 99.36 and c 127.44 um, the
+rows whose detailed routing ended at 4 markers in R46.
+
+Cause
+-----
+
+On R46's routed lane the worst setup paths ended at the macros' write data. The path from
+``dbg_wdata[53]`` into ``u_sram_a_even_lo`` read -105.5 ps at ss before the ECO, and the path
+from ``wr_even_dbg`` into ``u_sram_c_even_lo`` -94.7 ps. Both ran through hold buffers that the
+repair had put after each port's NAND2 and after the OAI21 that takes the write data to the
+macros, on nets that the strobe shares with the data:
+
+.. code-block:: text
+
+   480.0  957.0 v input external delay
+    47.2 1007.6 v input5394/Y (BUFx2_ASAP7_75t_L)
+    41.5 1078.5 ^ _25846_/Y (NAND2x2_ASAP7_75t_L)
+   132.1 1211.3 ^ hold9392/Y (HB4xp67_ASAP7_75t_L)
+   116.0 1328.9 ^ hold6595/Y (HB4xp67_ASAP7_75t_L)
+    45.7 1375.2 v _25977_/Y (OAI21x1_ASAP7_75t_L)
+   141.7 1519.1 v hold6596/Y (HB4xp67_ASAP7_75t_L)
+         1519.8   data arrival time (required 1414.4, slack -105.5)
+
+The buffers answer ``dbg_wdata``'s minimum input delay of -20 ps. The top's access field
+register that drives the port loads when a debug access starts and holds until the access ends,
+so the constraints now time the path over two cycles and move its hold check to the edge before
+the launch (Partition budgets, Debug write data). An assertion bound into the debug core
+(``make wdata-hold``, in ``make ci``) checks on every run of the top-level testbench that the
+register keeps its value across both edges of every debug vector write cycle: 515 even-bank and
+289 odd-bank write cycles, no miss. It fails on two copies of the debug core that load the data a
+cycle late or clear it at the end of the write, which both pass the testbench without it. A debug
+mask write can come in the first cycle after the register loads, so the top's path into the mask
+partition keeps one cycle.
+
+Sign-off's constraint check rejected a false path on the port's hold in scan shift ("64 ports
+are timed against a clock for setup, with hold cut", in an early run on the lane's placement), so
+shift keeps the one-cycle check. The routing stage and the ECO now give each ``dbg_wdata`` port
+that misses it a delay cell on its own net, after its input buffer, which delays no other input.
+
+Lane
+----
+
+================================================= ========== ==========
+Lane, macro rows at 71.28 um                      R45        R47
+================================================= ========== ==========
+Tree stage, setup at ss after repair (ps)         -12.1      -6.7
+Tree stage, hold at ff after repair (ps)          -8.6       -5.0
+Global route, setup at ss after repair (ps)       -60.5      -4.1
+Global route, hold at ff after repair (ps)        -19.6      -8.5
+Cells added by the global route's repair          741        532
+Delay cells on the dbg_wdata nets                 \-         64
+Overflow                                          0          0
+================================================= ========== ==========
+
+The global route's worst setup path is now ``sel_exec_c[2]`` into the load merge (-4.1 ps), and
+no write-data path is among the worst. The one-cycle hold check at the ``dbg_wdata`` ports reads
++29.8 ps at ff at worst after the delay cells (HB4xp67, about 92 ps at ff on placement estimates).
+
+Detailed routing did not follow. Round 1 counted 27,348, 12,795, 12,914, 6,564 and, at its
+ninth and tenth counts, 3,966 and 3,729 markers, where R45's route of the same rows stood at
+691 and 220 at the ninth and eleventh. At the ninth count 2,713 markers stood in the hi
+channel's lower mouth and 1,252 in the lo one (x 40 to 64 and 8 to 32 um, y 52 to 82 um), on M2
+to M4, among them 960 on detour nets. The stage was stopped there. The 14 um under each mouth
+held more cells after global routing than R45's: 675 and 660 against 577 and 552, among them 42
+and 35 clock balance cells against 13 and 7 and 73 and 49 hold buffers against 27 and 18, and the
+global routes through the window around each mouth's foot grew by about a fifth on every layer.
+
+Top
+---
+
+The top ran to global routing on the same constraints, with the debug write data over two cycles
+into the lanes and one cycle into the mask partition.
+
+=============================================== ============= ==============
+Top                                             R46           R47
+=============================================== ============= ==============
+Placement setup at ss (ps)                      -23.7         -29.4
+Tree stage setup at ss / hold at ff (ps)        -10.9 / -25.1 -8.1 / -28.4
+Tree stage hold buffers                         5,059         5,387
+Global route, setup at ss after repair (ps)     -57.2         -134.7
+Worst path other than a lane scan output (ps)   -26.0         -4.3
+Global route, hold at ff after repair (ps)      -4.2          -4.3
+Overflow                                        0             0
+=============================================== ============= ==============
+
+The worst paths are still the lanes' scan outputs against their functional bound (lane 0's
+``scan_out[41]``, -134.7 ps), the view artefact that ``signoff/pending`` describes. The worst
+other path runs from ``u_issue.g_slot[7].dst_q[0]`` into the mask partition (-4.3 ps), and
+``access_wdata`` no longer appears among them. The top was not routed in detail.
+
+A density cap on the north strip over the mask partition, tried in global placement with
+partial blockages beside the fences, stopped the placer in the write strobes' fence regions
+(``GPL-0304``, with the target density adjusted to zero in each region), so it was taken out
+again.
