@@ -66,7 +66,7 @@ Detailed routing did not follow. Round 1 counted 27,348, 12,795, 12,914, 6,564 a
 ninth and tenth counts, 3,966 and 3,729 markers, where R45's route of the same rows stood at
 691 and 220 at the ninth and eleventh. At the ninth count 2,713 markers stood in the hi
 channel's lower mouth and 1,252 in the lo one (x 40 to 64 and 8 to 32 um, y 52 to 82 um), on M2
-to M4, among them 960 on detour nets. The stage was stopped there. The 14 um under each mouth
+to M4, with detour nets named 960 times among their sources. The stage was stopped there. The 10 um under each mouth
 held more cells after global routing than R45's: 675 and 660 against 577 and 552, among them 42
 and 35 clock balance cells against 13 and 7 and 73 and 49 hold buffers against 27 and 18, and the
 global routes through the window around each mouth's foot grew by about a fifth on every layer.
@@ -98,3 +98,38 @@ A density cap on the north strip over the mask partition, tried in global placem
 partial blockages beside the fences, stopped the placer in the write strobes' fence regions
 (``GPL-0304``, with the target density adjusted to zero in each region), so it was taken out
 again.
+
+Lane trial: half the sites under the mouths kept free
+------------------------------------------------------
+
+The trial capped global placement at half the sites in the 14 um under each channel's mouth
+(x 8.36 to 27.49 and 44.22 to 63.34 um, y 56.0 to 70.2 um) with partial blockages, which are
+removed before legalization (``flow/trials/lane_mouth_density/mouth_density.diff``, which applies
+at ``918499e``). It ran from the floorplan under ``make`` in a worktree on 8 threads.
+
+=============================================== ================= =================
+Lane after the tree stage                       R47               trial
+=============================================== ================= =================
+Cells under the lo / hi mouth (y 56 to 71.28)   992 / 972         539 / 502
+Cells in the north rows (lo / middle / hi)      336 / 265 / 308   517 / 350 / 444
+Cells in the south under the outer columns      901 / 907         1,364 / 1,287
+Clock balance cells                             963               495
+Hold buffers                                    2,194             2,933
+Setup at ss / hold at ff after repair (ps)      -6.7 / -5.0       -0.9 / -7.3
+=============================================== ================= =================
+
+The cells left the mouths for the south region under the outer macro columns, as intended, but
+the tree stage then added 739 more hold buffers and the north rows took about 400 more cells.
+Global routing overflowed in 36 places, all over the middle column's upper end and the north rows
+(x 24 to 44 um, y 152 to 164 um), on nets of the load merge's clock gates, ``sel_load_c`` and
+upper detours, and the stage stopped. The cap stays out of the flow.
+
+Not run
+-------
+
+The lane's ECO, final stage, sign-off, own checks and views; the top's detailed routing to its
+end, ECO, final stage, sign-off, DRC and flat timing; the lane's minimum input delays from an
+extracted routed top; the mask's rerun (its stamps were written with an earlier plan).
+
+The lane's placement of this run is in ``r47_lane_place.png`` (macros dark, flops red, buffers
+blue), written by the placement stage.

@@ -17,7 +17,8 @@ functional constraints, backed by an assertion on every run of the top-level tes
 port's own net. On the lower macro rows the lane's global route then reads -4.1 ps of setup at ss
 and -8.5 ps of hold at ff after repair (R45 on the same rows: -60.5 and -19.6 ps), but its
 detailed routing stood at 3,729 markers at the tenth count of round 1, in both channels' lower
-mouths, and was stopped. The top's global route on R46's lane views reads -4.3 ps of setup on its
+mouths, and was stopped. A trial that kept half the sites under the mouths free in global
+placement overflowed at global routing over the north rows. The top's global route on R46's lane views reads -4.3 ps of setup on its
 worst path other than a lane scan output, and its detailed routing stopped in the north strip
 above the mask partition in R46. So the lane and the top have no final stage, sign-off, flat
 timing or hand-off views on the current RTL and flow, and their layout figures below come from
@@ -82,6 +83,9 @@ in `signoff/pending`:
 
 The patch `flow/trials/lane_hold/eco_hold_step.diff` (run R42) applies to `flow/scripts/eco.tcl`
 and `flow/scripts/eco.sh` at commit `2492f54`. It is not part of the flow or CI.
+The patch `flow/trials/lane_mouth_density/mouth_density.diff` (run R47's lane trial) applies to
+`flow/scripts/global_place.tcl` and `flow/settings/vrf_lane.tcl` at commit `918499e`. It is not part of
+the flow or CI either.
 
 ## Using the repository
 
