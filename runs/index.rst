@@ -221,6 +221,10 @@ R47   918499e   vrf_lane   placement    +3.0      0        -25.0      \-       \
 R47   918499e   vrf_lane   clock tree   -6.7      -11.5    -5.0       \-       \-     \-          r47_debug_wdata_two_cycles
 R47   918499e   vrf_lane   global route -4.1      \-       -8.5       0        \-     \-          r47_debug_wdata_two_cycles
 R47   918499e   vrf_lane   detail route \-        \-       \-         0        3,729  \-          r47_debug_wdata_two_cycles
+R47   trial     vrf_lane   clock tree   -0.9      \-       -7.3       \-       \-     \-          r47_debug_wdata_two_cycles
+R47   trial     vrf_lane   global route \-        \-       \-         36       \-     \-          r47_debug_wdata_two_cycles
+R47   trial     vrf_lane   clock tree   -7.1      \-       -4.6       \-       \-     \-          r47_debug_wdata_two_cycles
+R47   trial     vrf_lane   global route \-        \-       \-         1        \-     \-          r47_debug_wdata_two_cycles
 R47   918499e   vrf_top    placement    -29.4     -66.3    -51.6      \-       \-     2,016.5     r47_debug_wdata_two_cycles
 R47   918499e   vrf_top    clock tree   -8.1      -10.3    -28.4      \-       \-     \-          r47_debug_wdata_two_cycles
 R47   918499e   vrf_top    global route -134.7    -241.9   -4.3       0        \-     \-          r47_debug_wdata_two_cycles
@@ -263,4 +267,4 @@ R45 reran the mask and the lane from their floorplans under ``make``. Its first 
 
 R46 took the lane from R45's global route to detailed routing and its ECO, and the top from its floorplan to detailed routing, under ``make``. The lane's detailed-route row gives the timing that its ECO read on the routed wires before repair, and its ECO row the timing after the repair and the markers of its routes in round 2, where they held for seven iterations and the stage was stopped. The top ran on lane views written from R46's lane global route and the mask's views of R44's final stage (``VIEW_DIR``); its detailed-route row is the count after the fifteenth of round 1's sixteen iterations, when it was stopped. The lane rows at ``93f9ee0`` are the trial with the macro rows back up, run under ``make`` in a worktree with that commit's files before it was committed; its detailed route was stopped in round 1 at 797 markers (no row).
 
-R47 ran the lane from its floorplan to detailed routing and the top from its floorplan to global routing under ``make``, on the constraints of ``918499e``. The lane's tree stage and placement carry stamps written with an earlier form of its shift SDC, which no stage reads; they were kept with ``make -o``. Its detailed-route row is the count at the tenth iteration of round 1, when it was stopped. The top ran on lane views written from R46's lane global route and the mask's views of R44's final stage (``VIEW_DIR``).
+R47 ran the lane from its floorplan to detailed routing and the top from its floorplan to global routing under ``make``, on the constraints of ``918499e``. The lane's tree stage and placement carry stamps written with an earlier form of its shift SDC, which no stage reads; they were kept with ``make -o``. Its detailed-route row is the count at the tenth iteration of round 1, when it was stopped. The top ran on lane views written from R46's lane global route and the mask's views of R44's final stage (``VIEW_DIR``). Its lane trials ran under ``make`` in worktrees of their own from the floorplan: the first two rows keep half the sites under the mouths free in global placement, the next two put the ``dbg_wdata`` pins over the middle column; both global routes stopped on overflow.

@@ -124,6 +124,24 @@ Global routing overflowed in 36 places, all over the middle column's upper end a
 (x 24 to 44 um, y 152 to 164 um), on nets of the load merge's clock gates, ``sel_load_c`` and
 upper detours, and the stage stopped. The cap stays out of the flow.
 
+Lane trial: the debug write data's pins over the middle column
+--------------------------------------------------------------
+
+Of the hi mouth's markers, most stood where the bottom detours from the lo channel enter the hi
+channel. On R46's trial route 116 of the 133 such nets came from the NAND2 gates of the hi half's
+debug write data, which the placer had put in the lo channel near the ``dbg_wdata`` pins on the
+lo half's part of the north edge. The trial moved the 64 ``dbg_wdata`` pins into the middle group
+of the north edge, over the middle macro column
+(``flow/trials/lane_debug_pins/debug_pins_middle.diff``, which applies at ``918499e``), and ran
+from the floorplan under ``make`` in a worktree on 8 threads.
+
+The tree stage read -7.1 ps of setup at ss and -4.6 ps of hold at ff after repair, with 2,969 hold
+buffers and 480 clock balance cells. The bottom detours from the lo channel into the hi one fell
+from 139 to 83 against this run's tree stage, and those the other way rose from 34 to 62. The cells under the mouths stayed as
+many (988 and 945 from y 56 to 71.28 um). The first global route overflowed in one place, at the
+hi mouth's foot beside the hi odd column (x 60.42 to 60.99 um, y 71.82 to 72.39 um, 26 vertical
+wires for 25 tracks), and the stage stopped. The pins stay where the plan has them.
+
 Not run
 -------
 
@@ -133,3 +151,15 @@ extracted routed top; the mask's rerun (its stamps were written with an earlier 
 
 The lane's placement of this run is in ``r47_lane_place.png`` (macros dark, flops red, buffers
 blue), written by the placement stage.
+
+Next
+----
+
+- Lane: the lower mouths are at their capacity on the lower rows as well now, and the three
+  layouts of this run moved the congestion rather than removed it. The register file's abstract
+  obstructs M1 to M4 only, so M5 over the macro columns is free apart from the macro grid's
+  straps; carrying the bottom detours (139 into the hi channel here) over the middle column on
+  M5 instead of through the mouths' feet is the next thing to judge at global routing, with the
+  congestion in the mouths' routing cells read before detailed routing starts.
+- Then the lane's ECO, final stage, sign-off and views, and the top's detailed routing, ECO, final
+  stage, sign-off and flat timing on them.

@@ -18,7 +18,8 @@ port's own net. On the lower macro rows the lane's global route then reads -4.1 
 and -8.5 ps of hold at ff after repair (R45 on the same rows: -60.5 and -19.6 ps), but its
 detailed routing stood at 3,729 markers at the tenth count of round 1, in both channels' lower
 mouths, and was stopped. A trial that kept half the sites under the mouths free in global
-placement overflowed at global routing over the north rows. The top's global route on R46's lane views reads -4.3 ps of setup on its
+placement overflowed at global routing over the north rows, and one that moved the
+`dbg_wdata` pins over the middle column overflowed at the hi mouth's foot. The top's global route on R46's lane views reads -4.3 ps of setup on its
 worst path other than a lane scan output, and its detailed routing stopped in the north strip
 above the mask partition in R46. So the lane and the top have no final stage, sign-off, flat
 timing or hand-off views on the current RTL and flow, and their layout figures below come from
@@ -84,8 +85,9 @@ in `signoff/pending`:
 The patch `flow/trials/lane_hold/eco_hold_step.diff` (run R42) applies to `flow/scripts/eco.tcl`
 and `flow/scripts/eco.sh` at commit `2492f54`. It is not part of the flow or CI.
 The patch `flow/trials/lane_mouth_density/mouth_density.diff` (run R47's lane trial) applies to
-`flow/scripts/global_place.tcl` and `flow/settings/vrf_lane.tcl` at commit `918499e`. It is not part of
-the flow or CI either.
+`flow/scripts/global_place.tcl` and `flow/settings/vrf_lane.tcl` at commit `918499e`, and
+`flow/trials/lane_debug_pins/debug_pins_middle.diff` (the other trial) to `flow/plan.json` at the
+same commit. Neither is part of the flow or CI.
 
 ## Using the repository
 
