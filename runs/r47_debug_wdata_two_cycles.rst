@@ -156,10 +156,11 @@ Next
 ----
 
 - Lane: the lower mouths are at their capacity on the lower rows as well now, and the three
-  layouts of this run moved the congestion rather than removed it. The register file's abstract
-  obstructs M1 to M4 only, so M5 over the macro columns is free apart from the macro grid's
-  straps; carrying the bottom detours (139 into the hi channel here) over the middle column on
-  M5 instead of through the mouths' feet is the next thing to judge at global routing, with the
-  congestion in the mouths' routing cells read before detailed routing starts.
+  layouts of this run moved the congestion rather than removed it. A net between the channels can
+  only pass under or over the macro stack, because the macros obstruct M1 to M4 and M5, the
+  lane's top layer, runs north and south. The next step is to cut the traffic through the
+  mouths' feet (139 bottom detours into the hi channel here), for example by letting the lane
+  cross its macro columns on M6, which the plan now leaves to the top, judged at global routing
+  with the congestion of the mouths' routing cells read before detailed routing starts.
 - Then the lane's ECO, final stage, sign-off and views, and the top's detailed routing, ECO, final
   stage, sign-off and flat timing on them.
