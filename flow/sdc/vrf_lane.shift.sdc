@@ -39,4 +39,3 @@ set_output_delay {*}$outside -max $shift_budget [all_outputs]
 
 # hold budgets, as in the functional SDC
 source [file join [file dirname [info script]] vrf_lane.hold.sdc]
-
